@@ -190,7 +190,7 @@ module factorizer #(
 
     // Operation stream state
 
-    reg  [2:0]  state;
+    (* fsm_encoding = "none" *) reg  [2:0]  state;
     reg  [5:0]  group_start;
     reg  [5:0]  group_row;
     reg  [5:0]  rows_left;

@@ -110,7 +110,7 @@ module regenerator #(
     reg        head;
     reg        spill;
     reg        slot_bank;
-    reg  [2:0] state;
+    (* fsm_encoding = "none" *) reg  [2:0] state;
     reg  [1:0] phase;
     reg  [4:0] drain_count;
 

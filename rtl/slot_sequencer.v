@@ -82,7 +82,7 @@ module slot_sequencer (
     assign cfg_midamble = shadow[187:60];
 
     // phase schedule
-    reg  [3:0] state;
+    (* fsm_encoding = "none" *) reg  [3:0] state;
     reg        symbols_busy;
 
     wire       last_pass = phase_pass | ~cfg_two_pass;

@@ -158,7 +158,7 @@ module system_builder #(
 
     // Command state
 
-    reg  [2:0] state;
+    (* fsm_encoding = "none" *) reg  [2:0] state;
     reg        band;
     reg        discard;
     reg  [5:0] drain_count;
@@ -875,7 +875,7 @@ module system_builder #(
     // Shared write request
 
     reg         write_valid;
-    reg  [2:0]  write_target;
+    (* fsm_encoding = "none" *) reg  [2:0]  write_target;
     reg  [8:0]  write_addr;
     reg  [31:0] write_data;
     reg         next_valid;
