@@ -15,6 +15,16 @@ detailed_route \
     -verbose 1
 write_db $result_dir/8_1_route.odb
 
-# antenna check after routing, for the record; repair comes in a later round
+# Diodes where the repair at global routing left a violation, and the router
+# again over the nets that they change, at most twice.
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 2} {
+    repair_antennas -ratio_margin 10
+    detailed_route \
+        -output_drc $report_dir/route_drc.rpt \
+        -droute_end_iter $iterations \
+        -verbose 1
+    incr rounds
+}
 check_antennas -report_file $report_dir/route_antenna.rpt
 write_db $result_dir/8_route.odb

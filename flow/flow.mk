@@ -37,7 +37,7 @@ ROUTE_THREADS ?= 8
 ROUTE_ITERATIONS ?= 64
 AFTER_PLACE_TCL = $(STAGE_TCL) flow/timing.tcl $(SDC_FILES) $(GRADE_VIEWS)
 
-.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route finish gds flow check-floorplan handoff clock-report
+.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route eco finish gds flow check-floorplan handoff clock-report
 
 grade:
 	@$(RUN_STAGE) grade build/grade/grade.sdc scripts/grade_settings.py $(KIT_VIEWS) -- \
@@ -110,9 +110,20 @@ route: grt
 	    $(FLOW_RESULTS)/7_grt.odb flow/drt.tcl $(AFTER_PLACE_TCL) -- \
 	    openroad -no_init -threads $(ROUTE_THREADS) -exit flow/drt.tcl
 
-finish: route
+eco: route
+	@ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	    STAGE_SETTINGS="iterations=$(ROUTE_ITERATIONS)" $(RUN_STAGE) eco $(FLOW_RESULTS)/8_2_eco.odb \
+	    $(FLOW_RESULTS)/8_route.odb flow/eco.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    bash -c 'set -e; \
+	        EXTRACT_STAGE=8_route $(OPENROAD_RUN) flow/extract.tcl; \
+	        openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl; \
+	        EXTRACT_STAGE=8_2_eco $(OPENROAD_RUN) flow/extract.tcl; \
+	        $(OPENROAD_RUN) flow/eco_report.tcl'
+	@grep -sh "^eco" $(FLOW_BUILD)/reports/eco_timing.rpt | tail -2 || true
+
+finish: eco
 	@QT_QPA_PLATFORM=offscreen $(RUN_STAGE) finish $(FLOW_RESULTS)/final.def \
-	    $(FLOW_RESULTS)/8_route.odb flow/finish.tcl $(STAGE_TCL) -- $(OPENROAD_RUN) flow/finish.tcl
+	    $(FLOW_RESULTS)/8_2_eco.odb flow/finish.tcl $(STAGE_TCL) -- $(OPENROAD_RUN) flow/finish.tcl
 
 gds: finish
 	@$(RUN_STAGE) gds $(FLOW_RESULTS)/final.gds \

@@ -1,5 +1,5 @@
 # Global routing on met1 to met4 (clock nets on met3 and met4), antenna repair,
-# and the timing at ss and ff on global-route parasitics.
+# and the timing at ss on global-route parasitics.
 
 source flow/settings.tcl
 source flow/timing.tcl
@@ -8,20 +8,43 @@ read_db $result_dir/6_2_hold.odb
 set ::clock_tree_built 1
 load_timing ss_100C_1v60 flow
 
-
-# Lower layers crowd first at this cell density; the adjustments leave room for
-# pin access in detailed routing.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# Horizontal tracks through the centre of the band are the scarce resource: the
+# lane buses run along it. With 0.45 and 0.1 on met1 and met3 the router kept
+# 18,354 edges of overflow (r04); these values left 151 on the same database (r05).
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
 set_routing_layers -signal met1-met4 -clock met3-met4
+
+# The SRAMs' LEF obstructs met1 and met2 only from 0.62 um inside their edge,
+# while their layout has met1 out to the edge: in r04 the router ran wires in
+# that ring, which gave 1,622 shorts and 28,825 faults in LVS at the 2 kB
+# macros. Obstruct met1 and met2 over each macro and 0.3 um beyond (met1
+# spacing is 0.14 um); every SRAM pin is on met3 or met4.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set macro_margin [expr {int(0.3 * [$block getDbUnitsPerMicron])}]
+set macro_obstructions 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    foreach layer_name {met1 met2} {
+        odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+            [expr {[$box xMin] - $macro_margin}] [expr {[$box yMin] - $macro_margin}] \
+            [expr {[$box xMax] + $macro_margin}] [expr {[$box yMax] + $macro_margin}]
+        incr macro_obstructions
+    }
+}
+if {$macro_obstructions != 18} {
+    fail "expected met1 and met2 obstructions over nine macros, made $macro_obstructions"
+}
+puts "grt: $macro_obstructions met1/met2 obstructions over the macros"
 
 # The global router drops a net's non-default rule to relieve congestion and then
 # starts its extra iterations again, one net at a time, which did not end in an
-# hour. The trunk is therefore routed globally at single width and gets its rule
-# back for detailed routing. A run that keeps some overflow goes on to detailed
-# routing, which reports it as violations.
+# hour. The trunk is therefore routed globally at single width, and gets its rule
+# back for detailed routing, where the router keeps it.
 set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 set trunk_nets {}
 foreach net [[ord::get_db_block] getNets] {
@@ -30,13 +53,25 @@ foreach net [[ord::get_db_block] getNets] {
         $net setNonDefaultRule NULL
     }
 }
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
-foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
-puts "grt: clock_trunk rule back on [llength $trunk_nets] nets"
-write_db $result_dir/7_grt.odb
+global_route -congestion_iterations 40 -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
 
-# Antenna repair is left to a later round: its incremental routing met the same
-# rule-dropping loop. Violations stand in the sign-off antenna check.
+# Timing is repaired on the routed database (flow/eco.tcl). On global-route
+# parasitics, repair_design and its incremental route took 20 minutes and
+# repair_timing had not ended its first pass ten minutes later (r05).
+
+# antennas, with diodes, while the trunk is still at single width
+repair_antennas -iterations 5 -ratio_margin 30
+if {[catch { check_placement -verbose -report_file_name $report_dir/grt_check.rpt } message]} {
+    fail "check_placement: $message"
+}
+check_antennas -report_file $report_dir/grt_antenna.rpt
 estimate_parasitics -global_routing
 report_timing_summary "global route" $report_dir/grt_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/grt_electrical.rpt
+
+# With the rule back on, estimate_parasitics found no global routes (EST-0005),
+# so the timing report comes first.
+foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
+puts "grt: clock_trunk rule back on [llength $trunk_nets] nets"
+check_macros
+write_db $result_dir/7_grt.odb

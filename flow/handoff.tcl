@@ -12,10 +12,10 @@ read_db $result_dir/final.odb
 set ::clock_tree_built 1
 load_timing $corner func
 
-set rc_corner [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/joint_detector_$corner.spef
+read_spef $out/joint_detector_$corner.spef
 
 # The SDC's driving cell on core_clk would be counted into every arc of the
 # Liberty view, so the clock port is driven ideally here and the top adds its own.

@@ -264,6 +264,18 @@ set report [open $report_dir/scan_chains.rpt a]
 puts $report "scan_en tree: $loads loads, $leaf_buffers leaf buffers (buf_4, 120 um bins), $branch_buffers branch buffers (buf_16, 800 um bins)"
 close $report
 
+# The synchronized core reset reaches about 940 flops along the whole band.
+# repair_design strung them on one chain of 30 buffers, 11.5 ns long at ss, which
+# missed recovery in sign-off (r04), so the reset gets a tree in the same way.
+set reset_net [$block findNet rst_n]
+if {$reset_net eq "NULL"} { fail "core reset net rst_n not found" }
+set reset_loads [llength [$reset_net getITerms]]
+set reset_leaf [buffer_level $reset_net sky130_fd_sc_hd__buf_4 250.0 core_reset_leaf]
+set reset_branch [buffer_level $reset_net sky130_fd_sc_hd__buf_16 1200.0 core_reset_branch]
+set report [open $report_dir/scan_chains.rpt a]
+puts $report "core reset tree: $reset_loads loads, $reset_leaf leaf buffers (buf_4, 250 um bins), $reset_branch branch buffers (buf_16, 1200 um bins)"
+close $report
+
 # the latch and the buffers need legal sites
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

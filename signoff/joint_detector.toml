@@ -1,6 +1,6 @@
 include = "signoff/joint_detector.limits.toml"
 design = "design.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/flow/results/1_synth.v"
