@@ -38,9 +38,9 @@ module factorizer #(
     output reg  [LANES-1:0]  lc_mask,
     output reg  [31:0]       lc_bus0,
     output reg  [5:0]        lc_addr0,
-    output reg               lc_local,
-    output reg               lc_conj_a,
-    output reg               lc_load,
+    output wire              lc_local,
+    output wire              lc_conj_a,
+    output wire              lc_load,
     output reg               lc_shift14,
     output wire              lc_first,
     output reg               lc_neg,
@@ -107,27 +107,14 @@ module factorizer #(
     // Bank words take rows and columns as {block, code}, lane files as plain indices.
 
     // a(a+1)/2, the row start of a packed lower triangle
+    // Written as arithmetic, not a table: Yosys turns a case table into a ROM and
+    // moves the address register behind it, which leaves no register to match.
     function automatic [6:0] triangle;
         input [3:0] a;
+        reg   [7:0] product;
         begin
-            case (a)
-                4'd0: triangle = 7'd0;
-                4'd1: triangle = 7'd1;
-                4'd2: triangle = 7'd3;
-                4'd3: triangle = 7'd6;
-                4'd4: triangle = 7'd10;
-                4'd5: triangle = 7'd15;
-                4'd6: triangle = 7'd21;
-                4'd7: triangle = 7'd28;
-                4'd8: triangle = 7'd36;
-                4'd9: triangle = 7'd45;
-                4'd10: triangle = 7'd55;
-                4'd11: triangle = 7'd66;
-                4'd12: triangle = 7'd78;
-                4'd13: triangle = 7'd91;
-                4'd14: triangle = 7'd105;
-                default: triangle = 7'd120;
-            endcase
+            product = {4'd0, a} * ({4'd0, a} + 8'd1);
+            triangle = product[7:1];
         end
     endfunction
 
@@ -575,7 +562,7 @@ module factorizer #(
 
     // Decision to read data
 
-    localparam OP_BITS = LANES + 29;
+    localparam OP_BITS = LANES + 28;
 
     reg  [3:0]         op_valid_stage;
     reg  [OP_BITS-1:0] op_stage [0:3];
@@ -583,7 +570,7 @@ module factorizer #(
     reg  [4:0]         fetch_stage [0:3];
 
     wire [5:0]         op_file = state == PIVOT ? ZERO_WORD : op_mac ? term : 6'd0;
-    wire [OP_BITS-1:0] op_entry = op_go ? {op_mask, op_tag, op_load, op_mac, op_last, op_raw, op_load & op_read,
+    wire [OP_BITS-1:0] op_entry = op_go ? {op_mask, op_tag, op_load, op_mac, op_last, op_load & op_read,
                                            op_read ? op_bank : NO_BANK, op_file}
                                         : {OP_BITS{1'b0}};
 
@@ -610,12 +597,13 @@ module factorizer #(
 
     // fields masked with the reset valid bit
     wire [OP_BITS-1:0] read_op = op_valid_stage[3] ? op_stage[3] : {OP_BITS{1'b0}};
-    wire [LANES-1:0]   read_mask = read_op[OP_BITS-1:29];
-    wire [15:0]        read_tag = read_op[28:13];
-    wire               read_load = read_op[12];
-    wire               read_mac = read_op[11];
-    wire               read_last = read_op[10];
-    wire               read_raw = read_op[9];
+    // A raw operation is the one whose tag has bit 15 set, so the tag carries the flag.
+    wire [LANES-1:0]   read_mask = read_op[OP_BITS-1:28];
+    wire [15:0]        read_tag = read_op[27:12];
+    wire               read_load = read_op[11];
+    wire               read_mac = read_op[10];
+    wire               read_last = read_op[9];
+    wire               read_raw = read_tag[15];
     wire               read_pivot = read_op[8];
     wire [1:0]         read_bank = read_op[7:6];
     wire [5:0]         read_file = read_op[5:0];
@@ -655,15 +643,17 @@ module factorizer #(
         lc_mask <= read_mask;
         lc_bus0 <= read_mac ? bank_data(read_bank, chol0_rdata, chol1_rdata, chol2_rdata) : 32'd0;
         lc_addr0 <= read_file;
-        lc_local <= read_load;
-        lc_load <= read_load;
         lc_shift14 <= read_load;
-        lc_conj_a <= read_mac;
         lc_neg <= read_mac;
         lc_post <= read_last && !read_raw ? 2'd2 : 2'd0;
         lc_tag <= read_last ? read_tag : 16'd0;
         lw_data <= fetch_valid_stage[3] ? bank_data(fetch_stage[3][1:0], chol0_rdata, chol1_rdata, chol2_rdata) : 32'd0;
     end
+
+    // copies share one register
+    assign lc_local = lc_shift14;
+    assign lc_load = lc_shift14;
+    assign lc_conj_a = lc_neg;
 
     // Solve pivot
 

@@ -220,7 +220,9 @@ module lane_array #(
 
     // stage 1, pair sum
     reg  [1:0]  valid1;
-    reg  [2:0]  lane1 [0:1];
+    // Lane numbers are vectors with port p in bits 3p+2:3p; as arrays, synthesis
+    // packs both ports into one word and the port names are lost.
+    reg  [5:0]  lane1;
     reg  [39:0] x_i1 [0:1];
     reg  [39:0] x_q1 [0:1];
     reg  [1:0]  post1;
@@ -238,7 +240,7 @@ module lane_array #(
 
     always @(posedge stage1_clk) begin
         for (p = 0; p < 2; p = p + 1) begin
-            lane1[p] <= pick_lane[p];
+            lane1[3*p +: 3] <= pick_lane[p];
             x_i1[p] <= pick_i[p] + (last_pair ? acc_i[p+2] : 40'd0);
             x_q1[p] <= pick_q[p] + (last_pair ? acc_q[p+2] : 40'd0);
         end
@@ -291,7 +293,7 @@ module lane_array #(
     end
 
     reg  [1:0]  valid2;
-    reg  [2:0]  lane2 [0:1];
+    reg  [5:0]  lane2;
     reg  [39:0] work2 [0:3];
     reg  [3:0]  work_bit2;
     reg  [1:0]  post2;
@@ -314,8 +316,7 @@ module lane_array #(
             work2[k] <= work[k];
         end
         work_bit2 <= work_bit;
-        lane2[0] <= lane1[0];
-        lane2[1] <= lane1[1];
+        lane2 <= lane1;
         post2 <= post1;
         e2 <= scale1[4:0];
         m_one2 <= m_one;
@@ -385,7 +386,7 @@ module lane_array #(
     end
 
     reg  [1:0]  valid3;
-    reg  [2:0]  lane3 [0:1];
+    reg  [5:0]  lane3;
     reg  [39:0] a3 [0:3];
     reg  [39:0] b3 [0:3];
     reg  [4:0]  shift3;
@@ -404,8 +405,7 @@ module lane_array #(
             a3[k] <= pair_a[k];
             b3[k] <= pair_b[k];
         end
-        lane3[0] <= lane2[0];
-        lane3[1] <= lane2[1];
+        lane3 <= lane2;
         shift3 <= post2 == POST_SOLVE && e2 != 5'd0 ? e2 - 5'd1 : 5'd0;
         tag3 <= tag2;
     end
@@ -432,7 +432,7 @@ module lane_array #(
     end
 
     reg  [1:0]  valid4;
-    reg  [2:0]  lane4 [0:1];
+    reg  [5:0]  lane4;
     reg  [31:0] data4 [0:1];
     reg  [39:0] raw_i4 [0:1];
     reg  [39:0] raw_q4 [0:1];
@@ -448,11 +448,11 @@ module lane_array #(
 
     always @(posedge stage4_clk) begin
         for (p = 0; p < 2; p = p + 1) begin
-            lane4[p] <= lane3[p];
             data4[p] <= {saturated[p], saturated[p+2]};
             raw_i4[p] <= total[p];
             raw_q4[p] <= total[p+2];
         end
+        lane4 <= lane3;
         tag4 <= tag3;
     end
 
@@ -475,13 +475,13 @@ module lane_array #(
     // The raw words carry the sum in raw mode. In round mode they carry RS(acc, shift)
     // before saturation and in solve mode the product before its shift.
     assign res0_valid = valid4[0];
-    assign res0_lane = lane4[0];
+    assign res0_lane = lane4[2:0];
     assign res0_data = data4[0];
     assign res0_raw_i = raw_i4[0];
     assign res0_raw_q = raw_q4[0];
     assign res0_tag = tag4;
     assign res1_valid = valid4[1];
-    assign res1_lane = lane4[1];
+    assign res1_lane = lane4[5:3];
     assign res1_data = data4[1];
     assign res1_raw_i = raw_i4[1];
     assign res1_raw_q = raw_q4[1];

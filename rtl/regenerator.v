@@ -43,14 +43,14 @@ module regenerator #(
     output     [31:0]      tail_wdata,
     input      [31:0]      tail_rdata,
 
-    output reg             lc_valid,
+    output wire            lc_valid,
     output reg [LANES-1:0] lc_mask,
     output reg [5:0]       lc_addr0,
-    output reg             lc_local,
-    output reg [1:0]       lc_sel,
+    output wire            lc_local,
+    output wire [1:0]      lc_sel,
     output reg             lc_first,
     output reg             lc_last,
-    output reg [1:0]       lc_post,
+    output wire [1:0]      lc_post,
     output reg [5:0]       lc_shift,
     output reg [15:0]      lc_tag,
 
@@ -344,14 +344,10 @@ module regenerator #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lc_valid <= 1'b0;
             lc_mask <= {LANES{1'b0}};
             lc_addr0 <= 6'd0;
-            lc_local <= 1'b0;
-            lc_sel <= 2'd0;
             lc_first <= 1'b0;
             lc_last <= 1'b0;
-            lc_post <= 2'd0;
             lc_shift <= 6'd0;
             lc_tag <= 16'd0;
             fw0_mask <= {LANES{1'b0}};
@@ -359,14 +355,10 @@ module regenerator #(
             lw_mask <= {LANES{1'b0}};
             lw_sel <= 2'd0;
         end else begin
-            lc_valid <= chip_next;
             lc_mask <= chip_next ? chip_mask : {LANES{1'b0}};
             lc_addr0 <= chip_next ? item_addr[3] : 6'd0;
-            lc_local <= chip_next;
-            lc_sel <= {1'b0, chip_next & item_second[3]};
             lc_first <= chip_next & ~item_second[3];
             lc_last <= chip_next & item_second[3];
-            lc_post <= {1'b0, chip_next & item_second[3]};
             lc_shift <= (chip_next & item_second[3]) ? {1'b0, cfg_rg} : 6'd0;
             lc_tag <= (chip_next & item_second[3]) ? {4'd0, item_base[3], item_count[3], item_destination[3]} : 16'd0;
             fw0_mask <= file_next ? lane_select : {LANES{1'b0}};
@@ -375,6 +367,12 @@ module regenerator #(
             lw_sel <= {1'b0, local_next & item_second[3]};
         end
     end
+
+    // Lane 0 takes every chip, so its mask bit is the valid.
+    assign lc_valid = lc_mask[0];
+    assign lc_local = lc_mask[0];
+    assign lc_sel = {1'b0, lc_last};
+    assign lc_post = {1'b0, lc_last};
 
     // The wide write buses load zero once after their last item, so that the
     // shared OR sees zero whenever this unit is quiet. A core reset clears them
@@ -443,7 +441,9 @@ module regenerator #(
     reg         chain_valid [0:LANES-1];
     reg  [2:0]  chain_count [0:LANES-1];
     reg  [7:0]  chain_addr [0:LANES-1];
-    reg  [31:0] chain_sum [0:LANES-1];
+    // The sums are one vector, link l in bits 32l+31:32l; as an array, synthesis
+    // packs the links into wide words and their names are lost.
+    reg  [32*LANES-1:0] chain_sum;
     reg  [31:0] lane_value [1:LANES-1];
     wire        chain_start = res0_valid & (res0_lane == 3'd0) & (state != IDLE);
     wire [31:0] carried = res0_tag[11] ? 32'd0 : tail_rdata;
@@ -471,15 +471,15 @@ module regenerator #(
 
         chain_count[0] <= res0_tag[10:8];
         chain_addr[0] <= res0_tag[7:0];
-        chain_sum[0] <= {sat_add16(carried[31:16], res0_data[31:16]), sat_add16(carried[15:0], res0_data[15:0])};
+        chain_sum[31:0] <= {sat_add16(carried[31:16], res0_data[31:16]), sat_add16(carried[15:0], res0_data[15:0])};
         for (link = 1; link < LANES; link = link + 1) begin
             chain_count[link] <= chain_count[link - 1];
             chain_addr[link] <= chain_addr[link - 1];
             if (link[2:0] <= chain_count[link - 1]) begin
-                chain_sum[link] <= {sat_add16(chain_sum[link - 1][31:16], lane_value[link][31:16]),
-                                     sat_add16(chain_sum[link - 1][15:0], lane_value[link][15:0])};
+                chain_sum[32*link +: 32] <= {sat_add16(chain_sum[32*link-16 +: 16], lane_value[link][31:16]),
+                                             sat_add16(chain_sum[32*link-32 +: 16], lane_value[link][15:0])};
             end else begin
-                chain_sum[link] <= chain_sum[link - 1];
+                chain_sum[32*link +: 32] <= chain_sum[32*link-32 +: 32];
             end
         end
     end
@@ -504,6 +504,6 @@ module regenerator #(
     assign tail_en = store | fetch_valid[4];
     assign tail_we = store;
     assign tail_addr = store ? chain_addr[LANES-1] : (fetch_valid[4] ? fetch_addr[4] : 8'd0);
-    assign tail_wdata = chain_sum[LANES-1] & {32{store}};
+    assign tail_wdata = chain_sum[32*LANES-1 -: 32] & {32{store}};
 
 endmodule

@@ -34,20 +34,20 @@ module substitution #(
     input  wire [31:0]       vec_rdata,
 
     output reg               lc_valid,
-    output reg  [LANES-1:0]  lc_mask,
-    output reg               lc_split,
+    output wire [LANES-1:0]  lc_mask,
+    output wire              lc_split,
     output reg  [31:0]       lc_bus0,
     output reg  [31:0]       lc_bus1,
     output reg  [5:0]        lc_addr0,
     output reg  [5:0]        lc_addr1,
     output reg               lc_conj_a,
     output reg               lc_first,
-    output reg               lc_neg,
+    output wire              lc_neg,
     output reg               lc_last,
-    output reg  [1:0]        lc_post,
+    output wire [1:0]        lc_post,
     output reg  [15:0]       lc_m,
     output reg  [4:0]        lc_e,
-    output reg               lc_pair,
+    output wire              lc_pair,
     output reg  [15:0]       lc_tag,
     output wire [LANES-1:0]  fw0_mask,
     output reg  [5:0]        fw0_addr,
@@ -449,6 +449,10 @@ module substitution #(
         endcase
     end
 
+    // one flag for each bus's lanes
+    reg        bus0_used;
+    reg        bus1_used;
+
     clock_gate u_command_gate (
         .clk         (clk),
         .enable      (busy),
@@ -459,41 +463,40 @@ module substitution #(
     always @(posedge command_clk or negedge rst_n) begin
         if (!rst_n) begin
             lc_valid <= 1'b0;
-            lc_mask <= {LANES{1'b0}};
-            lc_split <= 1'b0;
+            bus0_used <= 1'b0;
+            bus1_used <= 1'b0;
             lc_bus0 <= 32'd0;
             lc_bus1 <= 32'd0;
             lc_addr0 <= 6'd0;
             lc_addr1 <= 6'd0;
             lc_conj_a <= 1'b0;
             lc_first <= 1'b0;
-            lc_neg <= 1'b0;
             lc_last <= 1'b0;
-            lc_post <= 2'd0;
             lc_m <= 16'd0;
             lc_e <= 5'd0;
-            lc_pair <= 1'b0;
             lc_tag <= 16'd0;
         end else begin
             lc_valid <= issue;
-            lc_mask <= (issue & use_bus0 ? BUS0_LANES : {LANES{1'b0}}) | (issue & use_bus1 ? BUS1_LANES : {LANES{1'b0}});
-            lc_split <= issue;
+            bus0_used <= issue & use_bus0;
+            bus1_used <= issue & use_bus1;
             lc_bus0 <= issue ? bus0_word : 32'd0;
             lc_bus1 <= issue ? bus1_word : 32'd0;
             lc_addr0 <= issue ? stage_addr0[4] : 6'd0;
             lc_addr1 <= issue ? stage_addr1[4] : 6'd0;
             lc_conj_a <= issue & stage_backward[4];
             lc_first <= issue & stage_first[4];
-            lc_neg <= issue;
             lc_last <= issue_last;
-            lc_post <= issue_last ? 2'd2 : 2'd0;
             lc_m <= issue_last ? chol0_rdata[31:16] : 16'd0;
             lc_e <= issue_last ? chol0_rdata[4:0] : 5'd0;
-            lc_pair <= issue_last;
             lc_tag <= issue_last ? {5'd0, tag_row, stage_addr0[4]} : 16'd0;
         end
     end
 
+    assign lc_mask = (bus0_used ? BUS0_LANES : {LANES{1'b0}}) | (bus1_used ? BUS1_LANES : {LANES{1'b0}});
+    assign lc_split = lc_valid;
+    assign lc_neg = lc_valid;
+    assign lc_post = {lc_last, 1'b0};
+    assign lc_pair = lc_last;
 
     // Vector bank
     // y (forward) or z (backward) of both fields is read in cycles 1 and 2 of the element's

@@ -35,7 +35,7 @@ module symbol_output (
     reg  [3:0] code;
     reg  [2:0] credit;
     reg  [2:0] read_valid;
-    reg  [3:0] read_code [0:2];
+    reg  [11:0] read_code;
 
     wire       code_last = {1'b0, code} == cfg_k - 5'd1;
     wire       row_last = row == 4'd10;
@@ -107,9 +107,7 @@ module symbol_output (
     end
 
     always @(posedge clk) begin
-        read_code[0] <= code;
-        read_code[1] <= read_code[0];
-        read_code[2] <= read_code[1];
+        read_code <= {read_code[7:0], code};
     end
 
     // rounding to 8 bits
@@ -126,7 +124,7 @@ module symbol_output (
         end
     endfunction
 
-    wire [19:0] symbol = {read_code[2], round8(vec_rdata[31:16]), round8(vec_rdata[15:0])};
+    wire [19:0] symbol = {read_code[11:8], round8(vec_rdata[31:16]), round8(vec_rdata[15:0])};
 
     genvar index;
 

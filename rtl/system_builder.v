@@ -91,7 +91,7 @@ module system_builder #(
     output reg             lc_conj_f,
     output reg             lc_first,
     output reg             lc_last,
-    output reg [1:0]       lc_post,
+    output wire [1:0]      lc_post,
     output reg [5:0]       lc_shift,
     output reg [15:0]      lc_tag,
 
@@ -332,7 +332,6 @@ module system_builder #(
     // A word is written from position 3 in the cycle after it leaves.
 
     reg         response_out;
-    reg  [1:0]  response_element;
     reg         response_bank;
     reg  [8:0]  response_addr;
     wire [15:0] response_i [0:3];
@@ -351,7 +350,6 @@ module system_builder #(
 
     always @(posedge clk) begin
         if (tap_out | flush_step) begin
-            response_element <= out_element;
             response_bank <= code[3];
             response_addr <= {code[2:0], 5'd0} + {1'b0, code[2:0], 4'd0} + (flush_step ? {3'd0, tap} : {3'd0, tap_word});
         end
@@ -490,13 +488,16 @@ module system_builder #(
     reg                 item_valid [0:4];
     reg                 item_write [0:4];
     reg                 item_source [0:4];
-    reg  [5:0]          item_addr [0:4];
-    reg  [2:0]          item_lane [0:4];
+    // Address and lane are vectors with stage 0 in the low bits. As arrays, synthesis
+    // packs all stages into one word and the stage names are lost.
+    reg  [29:0]         item_addr;
+    reg  [14:0]         item_lane;
     reg                 item_first [0:4];
     reg                 item_last [0:4];
     reg  [10:0]         item_tag [0:4];
     reg                 item_read;
-    reg  [8:0]          item_read_addr;
+    // Below bit 4 the read address is the item address, so only the top is held.
+    reg  [8:4]          item_read_addr;
 
     wire                issue = (state == LOAD) | (state == STREAM);
     wire                issue_write = state == LOAD;
@@ -551,23 +552,21 @@ module system_builder #(
     always @(posedge clk) begin
         item_write[0] <= issue_write;
         item_source[0] <= read_code[3];
-        item_addr[0] <= issue_addr;
-        item_lane[0] <= load_lane;
+        item_addr <= {item_addr[23:0], issue_addr};
+        item_lane <= {item_lane[11:0], load_lane};
         item_first[0] <= word == 6'd0;
         item_last[0] <= word_last & ~issue_write;
         item_tag[0] <= issue_tag;
         item_read <= issue_write | band;
-        item_read_addr <= read_addr;
+        item_read_addr <= read_addr[8:4];
         for (stage = 1; stage < 5; stage = stage + 1) begin
             item_write[stage] <= item_write[stage - 1];
             item_source[stage] <= item_source[stage - 1];
-            item_addr[stage] <= item_addr[stage - 1];
-            item_lane[stage] <= item_lane[stage - 1];
             item_first[stage] <= item_first[stage - 1];
             item_last[stage] <= item_last[stage - 1];
             item_tag[stage] <= item_tag[stage - 1];
         end
-        read_word <= item_read_addr & {9{item_valid[0] & item_read}};
+        read_word <= {item_read_addr, item_addr[3:0]} & {9{item_valid[0] & item_read}};
     end
 
     // stage 5: lane command and file write
@@ -582,7 +581,7 @@ module system_builder #(
     always @(*) begin
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             op_mask[lane] = op_base + lane[4:0] < k_count;
-            file_mask[lane] = item_lane[4] == lane[2:0];
+            file_mask[lane] = item_lane[14:12] == lane[2:0];
         end
     end
 
@@ -595,7 +594,6 @@ module system_builder #(
             lc_conj_f <= 1'b0;
             lc_first <= 1'b0;
             lc_last <= 1'b0;
-            lc_post <= 2'd0;
             lc_shift <= 6'd0;
             lc_tag <= 16'd0;
             fw0_mask <= {LANES{1'b0}};
@@ -603,18 +601,19 @@ module system_builder #(
         end else begin
             lc_valid <= op_next;
             lc_mask <= op_next ? op_mask : {LANES{1'b0}};
-            lc_addr0 <= op_next ? item_addr[4] : 6'd0;
+            lc_addr0 <= op_next ? item_addr[29:24] : 6'd0;
             lc_conj_a <= op_next & band;
             lc_conj_f <= op_next & ~band;
             lc_first <= op_next & item_first[4];
             lc_last <= op_next & item_last[4];
-            lc_post <= {1'b0, op_next};
             lc_shift <= op_next ? {1'b0, band ? cfg_sr : cfg_sy} : 6'd0;
             lc_tag <= op_next ? {5'd0, item_tag[4]} : 16'd0;
             fw0_mask <= file_next ? file_mask : {LANES{1'b0}};
-            fw0_addr <= file_next ? item_addr[4] : 6'd0;
+            fw0_addr <= file_next ? item_addr[29:24] : 6'd0;
         end
     end
+
+    assign lc_post = {1'b0, lc_valid};
 
     // The wide lane buses load zero once after their last item, so that the
     // shared OR sees zero whenever this unit is quiet.
@@ -893,7 +892,7 @@ module system_builder #(
             next_valid = 1'b1;
             next_target = response_bank ? TARGET_CCR1 : TARGET_CCR0;
             next_addr = response_addr;
-            next_data = {response_i[response_element], response_q[response_element]};
+            next_data = {response_i[response_addr[3:2]], response_q[response_addr[3:2]]};
         end else if (state == TAIL_OUT) begin
             next_valid = 1'b1;
             next_target = TARGET_TAIL;
