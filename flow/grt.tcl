@@ -62,7 +62,11 @@ global_route -resistance_aware -critical_nets_percentage 10 -congestion_iteratio
 # repair_timing had not ended its first pass ten minutes later (r05).
 
 # antennas, with diodes, while the trunk is still at single width
-repair_antennas -iterations 5 -ratio_margin 30
+# The repair's incremental routes took the 40 congestion iterations and, without
+# -allow_congestion, kept working at the last overflow: one round of 5,343 nets
+# ran for over 25 minutes. Five iterations serve the reroutes.
+grt::set_congestion_iterations 5
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 if {[catch { check_placement -verbose -report_file_name $report_dir/grt_check.rpt } message]} {
     fail "check_placement: $message"
 }
