@@ -17,6 +17,9 @@ foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 
+# Short incremental reroutes, as in antenna repair at global routing
+grt::set_congestion_iterations 5
+grt::set_allow_congestion 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 5

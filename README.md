@@ -101,7 +101,8 @@ clone.
 | target | what it does |
 |---|---|
 | `make signoff` | the level from a clean checkout to GDS and the hand-off views, then `signoff run` into `build/signoff-full` and the project's own checks (clock reports, floorplan and scan check, scan shift, four-state reset check); each runs even when one before it fails |
-| `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route eco finish gds` |
+| `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route finish gds` |
+| `make eco` | timing and electrical repair on the routed database with incremental routing; not yet in the chain to GDS |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff (one session a corner), netlist and SDC in `build/handoff` |
 | `make clock-report` | insertion delay and skew over every sink at ss and tt, and the trunk's wiring by layer and width |
 | `make scan-check` | scan shift simulation of the gate netlist through all eight chains |
