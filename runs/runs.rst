@@ -19,6 +19,11 @@ r04  density 0.30, placed        legalized      -0.761  -8.0      +0.273   -    
 r04  clock tree, hold repaired   hold (ss)      -0.115  -0.67     +0.068   -         -       842,345
 r04  global route                global route   -4.849  -14,497   -0.303   18,354    -       842,345
 r04  detailed route, 3 passes    GDS            -       -         -        18,354    17,577  842,345
+r05  GRT adjustments on r04      global route   -1.804  -         -        151       -       842,345
+r06  resistance-aware GRT        global route   -       -         -        36        -       840,719
+r07  corrected RTL, tree, hold   hold (ss)      +0.027  0         +0.080   -         -       839,418
+r07  global route                global route   -2.332  -449.4    -0.275   25        -       839,418
+r07  routed, extracted           sign-off       -3.330  -1,467    -1.002   25        31      839,418
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -27,3 +32,7 @@ core reset driving 809 clear pins through one two-input gate. The second is afte
 about 3.3% over synthesis. From r04 on, the placed and clock-tree rows use
 placement parasitics and the global-route row the router's own; hold in the
 clock-tree row is at ss (ff: +0.050 ns).
+
+From r07 on, the routed row gives the sign-off slack on extracted parasitics
+and the router's open violations; the GDS passes the kit's DRC. The r05 and r06
+rows are global-route trials on other databases (``runs/r05_route_closure.rst``).

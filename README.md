@@ -8,55 +8,62 @@ at ss, 1.60 V, 100 C with an aging derate. The design, its arithmetic and its
 floorplan are in `doc/specification.rst`; ports and registers are in
 `doc/interface.rst`.
 
-![Layout of the first full pass](runs/first_full_pass.png)
+![Layout of the second full pass](runs/second_full_pass.png)
 
 ## Status
 
-The design is **not signed off**. The first full pass (run r04) took the whole
-design from RTL through scan stitching, the clock tree, hold repair and global
-routing to a detailed route and GDS. The route is not clean: the centre of the
-band, where the four lanes' operand files and read multiplexers sit, needs more
-routing than met1 to met4 give at this size. Its results and what is still open
-are below and in `signoff/pending`. `LANES` is 4: at 3 lanes the reference model's schedule takes
-56,123 cycles, over the 54,000 of a slot.
+The design is **not signed off**. The second full pass (run r07) took the
+corrected RTL through scan stitching, the clock tree, hold repair, global and
+detailed routing with antenna repair to GDS and a full `signoff run`. The route
+is nearly clean (31 router violations, 2 LVS shorts, 12 antenna nets), and the
+RTL proof, equivalence and gate-level simulation pass. Timing is not closed:
+no repair ran after routing, the setup at ss misses by 3.3 ns in the lanes, and
+the clock tree misses its skew and insertion limits. The results are below, in
+`runs/r05_route_closure.rst` and in `signoff/pending`. `LANES` is 4: at 3 lanes
+the reference model's schedule takes 56,123 cycles, over the 54,000 of a slot.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
 After it, an RTL change needs a reason from a report, a review or a failing test,
-given in its commit message. The outline fixed at freeze, from the synthesized
-cell area of 842,345 um2 and the macros' 2,467,020 um2 at 46% starting
-utilization and about 3:1, is:
+given in its commit message. Two such changes followed, both for the sign-off
+`rtl` check's findings: `4d8a758` keeps the state registers' encodings and
+`63a06cd` removes duplicate registers and packed register arrays. The outline is set by the floorplan stage from the
+synthesized cell area at 46% starting utilization (macros included) and about
+3:1. At freeze (842,345 um2) it was a die of 4,666.24 x 1,564.00 um. With the
+RTL of r07 (839,418 um2 of cells, 2,467,020 um2 of macros) it is:
 
 | | width x height | area |
 |---|---|---|
-| core | 4,646.00 x 1,534.08 um | 7.127 mm2 (46.4% starting utilization) |
-| die | 4,666.24 x 1,564.00 um | 7.298 mm2 |
+| core | 4,643.70 x 1,534.08 um | 7.124 mm2 (46.4% starting utilization) |
+| die | 4,663.94 x 1,564.00 um | 7.294 mm2 |
 
 | target | limit | measured | run |
 |---|---|---|---|
 | slot cycles, 16 codes, W = 32, one pass, 4 lanes | 40,000 | 37,523 | bench `+test=workload` (r04) |
-| bench, design, lock, mutants (sign-off) | pass | PASS: 12 runs; mutants 28 of 30, 14 of 20 in control logic | CI, r04 |
-| line and branch coverage | 90% | 99.25% lines, 98.43% branches | sign-off coverage (r04) |
+| bench, design, lock, mutants (sign-off) | pass | PASS: 15 runs; mutants 28 of 30, 14 of 20 in control logic | sign-off (r07) |
+| line and branch coverage | 90% | 99.24% lines, 98.42% branches | sign-off coverage (r07) |
 | soft-symbol error against exact MMSE | -20 dB | -26.3 dB (workload), -9.6 dB (strong late echo, open) | `model/accuracy.py` |
-| cells | about 37,000; sign-off ceiling 111,000 | 127,895 (122,800 logic), open | synthesis (r04) |
+| cells | about 37,000; sign-off ceiling 111,000 | 127,735 (122,624 logic), open | synthesis (r07) |
 | placed worst setup slack at ss, ideal clocks | -0.63 ns or better | +0.051 ns at density 0.60 (r03); -0.761 ns at the routable density 0.30 before timing repair (r04) | r03, r04 |
-| setup / hold after the tree, placement parasitics | 0 | ss: -0.115 ns (TNS -0.67 ns) / +0.068 ns; ff hold +0.050 ns | r04 |
-| clock skew, insertion over every sink | 0.7 ns, 4.0 ns | skew 2.06 ns at ss (1.21 at tt), insertion 5.37 ns at ss (3.11 at tt), open | r04, placement parasitics |
-| global route overflow | 0 | 18,354 edges, open | r04 |
-| detailed route on met1 to met4 | clean | 17,577 router violations (10,000 shorts, 7,498 spacing) after 3 passes, open | r04 |
-| antennas | clean | 2,286 nets, 2,885 pins in violation (repair not run yet), open | r04 |
-| clock trunk on met3 and met4 at double width | all of it | 140 nets, 58 mm: 93.8% on met3 and met4 at 0.6 um, 6.2% on met1 and met2 pin stubs (155 over 5 um), open | `runs/r04_clock_trunk.rpt` |
-| scan shift through all 8 chains, routed netlist | pass | SCAN PASS | `make scan-check` (r04) |
-| scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 1,956 or 1,957 flops, 1 lockup latch | floorplan and scan check (r04) |
-| four-state reset check | no unknown control output | PASS | `make reset-xcheck` (r04) |
-| gate-level simulation, equivalence (sign-off) | pass | PASS (24 runs), PASS | r04 |
-| RTL against final netlist (sign-off `rtl`) | pass | FAIL: 7,577 registers differ in the proof, cause not diagnosed | r04 |
-| setup / hold on extracted parasitics, func | 0 | ss -8.867 / -0.466 ns, tt +5.541 / -0.320 ns, ff +7.759 / -0.268 ns | sign-off (r04) |
-| setup / hold on extracted parasitics, scan | 0 | ss -1.374 (recovery) / -0.466 ns, tt +3.927 / -0.320 ns, ff +5.952 / -0.268 ns | sign-off (r04) |
-| slew and capacitance | 0.75 ns, Liberty | 13,041 pins over the slew limit at ss, 78 over capacitance; no repair after routing | sign-off (r04) |
-| clock-pin slew at tt | 150 ps | up to 780 ps on 2,072 of 15,527 pins, open | sign-off (r04) |
-| IR drop, macros, sdc, exceptions, corners, parasitics, crossings, structure | pass | PASS | sign-off (r04) |
-| constrained endpoints | none free | 99 scan data inputs timed in no mode, open | sign-off (r04) |
-| full sign-off verdict, DRC, LVS, power | SIGNOFF PASS | started on the routed database; no verdict when r04 was recorded, so DRC, LVS and power are not known | r04 |
+| setup / hold after the tree, placement parasitics | 0 | ss: +0.027 ns / +0.080 ns; ff hold +0.050 ns | r07 |
+| clock skew, insertion over every sink | 0.7 ns, 4.0 ns | skew 3.205 ns at ss (2.000 at tt), insertion 6.490 ns at ss (3.893 at tt), open | `make clock-report`, extracted parasitics (r07) |
+| global route overflow | 0 | 25 edges, open | r07 |
+| detailed route on met1 to met4 | clean | 3 met1 shorts in sign-off; 31 violations in the router's report after 20 passes and two antenna rounds, open | r07 |
+| antennas | clean | 12 nets, open | sign-off (r07) |
+| clock trunk on met3 and met4 at double width | all of it | 135 nets, 44.5 mm: 89.3% on met3 and met4 at 0.6 um, 10.7% on met1 and met2 (224 segments over 5 um), open | `runs/r07_clock_trunk.rpt` |
+| scan shift through all 8 chains, routed netlist | pass | SCAN PASS | `make scan-check` (r07) |
+| scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 1,954 or 1,955 flops, 1 lockup latch | floorplan and scan check, 36 of 36 (r07) |
+| four-state reset check | no unknown control output | PASS | `make reset-xcheck` (r07) |
+| gate-level simulation, equivalence (sign-off) | pass | PASS (24 runs), PASS | r07 |
+| RTL against final netlist (sign-off `rtl`) | pass | PASS, every register proved | r07 |
+| setup / hold on extracted parasitics, func | 0 | ss -3.330 / -1.002 ns, tt +2.091 / -0.583 ns, ff +2.891 / -0.349 ns, open | sign-off (r07) |
+| setup / hold on extracted parasitics, scan | 0 | ss +4.815 / -1.002 ns, tt +7.240 / -0.583 ns, ff +8.187 / -0.349 ns, open | sign-off (r07) |
+| slew and capacitance | 0.75 ns, Liberty | 14,843 pins over the slew limit at ss, 106 over capacitance; no repair after routing, open | sign-off (r07) |
+| clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns core, 0.75 ns cfg | up to 1,872 ps on 2,392 of 15,510 pins; skew 0.640 ns core, 0.839 ns cfg, open | sign-off (r07) |
+| IR drop, macros, sdc, exceptions, corners, parasitics, crossings, structure, placement, grid | pass | PASS | sign-off (r07) |
+| constrained endpoints | none free | 97 scan data inputs timed in no mode, open | sign-off (r07) |
+| DRC, LVS | clean | DRC PASS; LVS 2 shorts, no open, open | sign-off (r07) |
+| full sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 21 passed, lvs failed, 7 open | `signoff run` with `--record` (r07) |
+| power, IR drop | 8 mW a macro; 3% | 183.4 mW (91.5 mW macros); 0.36% | sign-off (r07) |
 
 The cell count is more than three times the plan's estimate: the four lanes alone
 take about 64,000 cells, most of it their 48-word operand files, multipliers and
