@@ -128,19 +128,19 @@ T4    ``cfg_clk`` is said to be high for one ``core_clk`` cycle  low       The s
       12.5 ns. A generated clock divided by 2 puts the falling             notes. Rising-edge paths are unchanged.
       edge 6.25 ns late for pulse-width and falling-edge
       checks.
-T5    Field 1, block 1 reads zero past field chip 351, but the   medium    The builder also forms the midamble's own signal    open: per-row error against the transmitted symbols in
-      last two rows spill into the midamble. Workload case (4              in field-1 chips 352 to 350 + W (W - 1 words, the   ``model/accuracy.py``
-      slots, K = 16, W = 32): row 10 of this block is at                   same adder work as H2) into a free tail-bank
-      -6.8 dB against -11.4 to -13.5 dB for rows 0 to 9, with              region, and the window keeps those chips with it
-      one or two passes. Keeping those chips with the midamble             removed. The accuracy check compares with the
-      removed gives -13.7 dB in floating point. The accuracy               exact solution of the same windows, so it cannot
-      check cannot see it.                                                 see window faults and needs a per-row figure.
-T6    With one pass the end overlap of each block 0 keeps the    low       Known limitations should give the one-pass figure.  open: per-row error in ``model/accuracy.py`` for one and two
-      head of block 1. Workload case: row 10 of F1 and F2 block            Where it matters, block 0 can be solved over 13     passes
-      0 are at -7.5 and -4.7 dB against about -12 dB for the               rows in one-pass mode and rows 11 and 12
-      other rows, and two passes bring them to -12.2 and                   discarded. That takes 2 x 13 x 16 = 416 vector
-      -9.5 dB. The one-pass budget case carries this error, and            words, and the model's schedule goes from 35,994
-      nothing states it.                                                   to about 38,060 cycles at 4 lanes.
+T5    Field 1, block 1 reads zero past field chip 351, but the   medium    The builder also forms the midamble's own signal    The per-row report of ``python3 model/accuracy.py --rows``
+      last two rows spill into the midamble. Workload case (4              in field-1 chips 352 to 350 + W (W - 1 words, the   puts row 10 of this block in the workload case at -6.8 dB with
+      slots, K = 16, W = 32): row 10 of this block is at                   same adder work as H2) into a free tail-bank        one or two passes, and rows 0 to 9 at -11.1 to -13.5 dB with
+      -6.8 dB against -11.4 to -13.5 dB for rows 0 to 9, with              region, and the window keeps those chips with it    one pass and -11.4 to -13.5 dB with two. Against the exact
+      one or two passes. Keeping those chips with the midamble             removed. The accuracy check compares with the       solution of the same window row 10 is at -28.1 dB. The
+      removed gives -13.7 dB in floating point. The accuracy               exact solution of the same windows, so it cannot    two_pass and mixed cases put it at -3.7 and -3.9 dB.
+      check cannot see it.                                                 see window faults and needs a per-row figure.       ``model/test_review.py`` holds the workload figures to 0.2 dB.
+T6    With one pass the end overlap of each block 0 keeps the    low       Known limitations should give the one-pass figure.  The same report puts row 10 of F1 and F2 block 0 in the
+      head of block 1. Workload case: row 10 of F1 and F2 block            Where it matters, block 0 can be solved over 13     workload case at -7.5 and -4.7 dB with one pass and at -12.2
+      0 are at -7.5 and -4.7 dB against about -12 dB for the               rows in one-pass mode and rows 11 and 12            and -9.5 dB with two, while rows 0 to 9 stay between -11.2 and
+      other rows, and two passes bring them to -12.2 and                   discarded. That takes 2 x 13 x 16 = 416 vector      -13.3 dB. The two_pass case gives -6.2 and -3.7 dB with one
+      -9.5 dB. The one-pass budget case carries this error, and            words, and the model's schedule goes from 35,994    pass and -9.4 and -6.2 dB with two. ``model/test_review.py``
+      nothing states it.                                                   to about 38,060 cycles at 4 lanes.                  holds the workload figures to 0.2 dB.
 T7    The vector bank holds exactly one pair (words 0 to 351),   medium    The next pair's matched filter, and the next        ``+test=backpressure`` only if it stalls ``sym_ready`` past
       and the pair's symbols are sent during its regeneration.             slot's, must wait until the symbol output has read  the end of a regeneration phase; open: a run holding
       With ``sym_ready`` low for 1,000 cycles from the first               every d word of the pair. The slot schedule should  ``sym_ready`` low for 2,000 cycles from the first symbol of

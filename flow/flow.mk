@@ -133,7 +133,7 @@ gds: finish
 
 flow: gds
 
-# hand-off views: LEF, Liberty and SPEF by corner, netlist, SDC and GDS
+# hand-off views: LEF, Liberty and SPEF by corner, netlists, SDC by mode and GDS
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 handoff: gds
@@ -142,6 +142,8 @@ handoff: gds
 	    HANDOFF_CORNER=$$corner $(OPENROAD_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$$corner.log 2>&1 \
 	        || { tail -20 $(FLOW_BUILD)/logs/handoff_$$corner.log; exit 1; }; \
 	done
+	@HANDOFF_CORNER=tt_025C_1v80 HANDOFF_MODE=scan $(OPENROAD_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_scan.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/handoff_scan.log; exit 1; }
 	cp $(FLOW_RESULTS)/final.gds build/handoff/joint_detector.gds
 	@ls build/handoff
 

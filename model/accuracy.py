@@ -1,7 +1,9 @@
 """Soft-symbol error of the bit-exact model against an exact MMSE solution."""
 
+import argparse
 import os
 import sys
+from dataclasses import replace
 
 # Single-threaded BLAS: the matrices are small and the machine is shared
 for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
@@ -151,9 +153,9 @@ def soft_values(result):
     return np.array([complex(*jd.decode_symbol(word)[1:]) for word in result.words]) / scale
 
 
-def nmse_db(estimate, reference, symbol_power=2.0):
-    error = np.mean(np.abs(estimate - reference) ** 2) / symbol_power
-    return 10 * np.log10(max(error, 1e-30))
+def nmse_db(estimate, reference, symbol_power=2.0, axis=None):
+    error = np.mean(np.abs(estimate - reference) ** 2, axis=axis) / symbol_power
+    return 10 * np.log10(np.maximum(error, 1e-30))
 
 
 def symbol_error_rate(values, sent):
@@ -196,10 +198,78 @@ def extra_cases():
             gen_cases.Case("per-code 16", "", 707, unrelated))
 
 
+# Per-row error
+
+def row_errors(case, passes):
+    """NMSE in dB of each block row, in BLOCK_ORDER, with every slot of the case set
+    to the given passes: against the transmitted symbols and against the exact
+    solution of the same windows. None when no slot has an exact solution."""
+    signals, _ = gen_cases.synthesize(case)
+    slots = [(replace(s.plan.cfg, two_pass=passes - 1), s.chips, s.taps) for s in signals]
+    results, _ = jd.run_stream(slots)
+    exact = FloatDetector(exact_solve)
+    model, sent, reference = [], [], []
+    for signal, (cfg, chips, taps), result in zip(signals, slots, results):
+        try:
+            solved = exact.run_slot(cfg, chips, taps)
+        except np.linalg.LinAlgError:
+            continue
+        if solved is None:
+            continue
+        shape = (len(jd.BLOCK_ORDER), jd.ROWS, cfg.k)
+        model.append(soft_values(result).reshape(shape))
+        sent.append(np.reshape(gen_cases.transmitted_in_output_order(signal), shape))
+        reference.append(solved.reshape(shape))
+    if not model:
+        return None
+
+    # codes of every slot side by side
+    model, sent, reference = (np.concatenate(part, axis=2) for part in (model, sent, reference))
+    return nmse_db(model, sent, axis=2), nmse_db(model, reference, axis=2)
+
+
+def print_row_report(cases):
+    print("Soft-symbol NMSE of each detection block row, in dB relative to the transmitted")
+    print("symbol power. Every slot of a case is run with one pass and again with two.")
+    print("The sent line is against the transmitted symbols, the exact line against the")
+    print("exact MMSE solution of the same windows. A row without error shows none.")
+    header = " ".join(f"{r:6d}" for r in range(jd.ROWS))
+    for case in cases:
+        for passes in (1, 2):
+            title = f"{case.name}, {passes} pass" + ("es" if passes > 1 else "")
+            errors = row_errors(case, passes)
+            print()
+            if errors is None:
+                print(f"{title}: not measured, the band is singular")
+                continue
+
+            print(title)
+            print(f"{'block':10s} {'against':7s} {header}")
+            for index, (field_index, block) in enumerate(jd.BLOCK_ORDER):
+                for reference, figures in zip(("sent", "exact"), errors):
+                    name = f"F{field_index} block {block}" if reference == "sent" else ""
+                    text = [f"{v:6.1f}" if v > -100 else f"{'none':>6s}" for v in figures[index]]
+                    print(f"{name:10s} {reference:7s} " + " ".join(text))
+
+
 def main():
+    parser = argparse.ArgumentParser(description="Soft-symbol error of the bit-exact model.")
+    parser.add_argument("--rows", action="store_true",
+                        help="also print the error of each detection block row")
+    parser.add_argument("--case", action="append", metavar="NAME",
+                        help="measure only this case (may be repeated)")
+    args = parser.parse_args()
+
+    cases = gen_cases.CASES + extra_cases()
+    if args.case:
+        unknown = set(args.case) - {case.name for case in cases}
+        if unknown:
+            parser.error(f"unknown case {', '.join(sorted(unknown))}")
+        cases = tuple(case for case in cases if case.name in args.case)
+
     rows = []
     skipped = []
-    for case in gen_cases.CASES + extra_cases():
+    for case in cases:
         signals, results, _, _ = gen_cases.build(case)
         try:
             rows.append((case.name, *measure(signals, results)))
@@ -227,6 +297,10 @@ def main():
         excess = max(row[1] - row[2] for row in rows if row[0] in missed)
         print(f"On those sets the reuse error dominates, and the rounding adds at most "
               f"{excess:.1f} dB to it.")
+
+    if args.rows:
+        print()
+        print_row_report(cases)
     return 0
 
 
