@@ -141,16 +141,16 @@ T6    With one pass the end overlap of each block 0 keeps the    low       Known
       other rows, and two passes bring them to -12.2 and                   discarded. That takes 2 x 13 x 16 = 416 vector      -13.3 dB. The two_pass case gives -6.2 and -3.7 dB with one
       -9.5 dB. The one-pass budget case carries this error, and            words, and the model's schedule goes from 35,994    pass and -9.4 and -6.2 dB with two. ``model/test_review.py``
       nothing states it.                                                   to about 38,060 cycles at 4 lanes.                  holds the workload figures to 0.2 dB.
-T7    The vector bank holds exactly one pair (words 0 to 351),   medium    The next pair's matched filter, and the next        ``+test=backpressure`` only if it stalls ``sym_ready`` past
-      and the pair's symbols are sent during its regeneration.             slot's, must wait until the symbol output has read  the end of a regeneration phase; open: a run holding
-      With ``sym_ready`` low for 1,000 cycles from the first               every d word of the pair. The slot schedule should  ``sym_ready`` low for 2,000 cycles from the first symbol of
-      symbol of pair 0, the 982-cycle regeneration ends and                say so.                                             pair 0
-      nothing in the schedule stops pair 1's matched filter
-      from writing y over d words not yet sent.
-T8    Word 47 of the operand file is said to be normally zero,   low       Either every load of a response writes word 47 to   ``+test=workload`` (K = 16, W = 32; a stale word 47 in a
-      but at K = 16 Cholesky row 47 and the three z rows of                zero, or no phase reads past the words it loaded;   tail term reaches M1, M2 and the pair-1 symbols);
-      substitution (3 x 16) fill all 48 words. After pair 0,               the specification should state which.               ``model/test_review.py``
-      lanes 0 and 2 hold a d word of F1 block 0 in word 47, and
+T7    The vector bank holds exactly one pair (words 0 to 351),   medium    The next pair's matched filter, and the next        ``+test=pair_stall``: ``sym_ready`` low for 2,000
+      and the pair's symbols are sent during its regeneration.             slot's, must wait until the symbol output has read  cycles at pair 0 of slot 0, pair 1 of slot 1 and
+      With ``sym_ready`` low for 1,000 cycles from the first               every d word of the pair. The slot schedule should  pair 0 of pass 2 of a two-pass slot. It passes, and
+      symbol of pair 0, the 982-cycle regeneration ends and                say so.                                             fails (as does ``backpressure``) when the
+      nothing in the schedule stops pair 1's matched filter                                                                    sequencer's wait for the symbol output is removed.
+      from writing y over d words not yet sent.                                                                                The slot schedule now states the wait.
+T8    Word 47 of the operand file is said to be normally zero,   low       Either every load of a response writes word 47 to   ``+test=workload``: every regeneration load writes
+      but at K = 16 Cholesky row 47 and the three z rows of                zero, or no phase reads past the words it loaded;   word 47 from the zero word, and a load that skips it
+      substitution (3 x 16) fill all 48 words. After pair 0,               the specification should state which.               fails at the first symbol of pair 1; ``two_pass``
+      lanes 0 and 2 hold a d word of F1 block 0 in word 47, and                                                                and ``mixed`` fail too. ``model/test_review.py``
       the regeneration load writes only words 0 to 46.
 ====  =========================================================  ========  ==================================================  ==========================================
 

@@ -273,7 +273,10 @@ shadow of that slot's sample bank.
    then backward substitution of both fields, then regeneration (tails of pair 0
    into M1 and M2; tail of F2 block 1 into T; and, at the end of pass 1 of two,
    the heads of pair 1 into M1 and M2). In the last pass, the pair's soft symbols
-   are sent during its regeneration.
+   are sent during its regeneration. The vector bank holds one pair only, so the
+   next pair's matched filter, and the next slot or pass, starts only once the
+   symbol output has read every d word of the pair. A long ``sym_ready`` stall
+   therefore stops the schedule instead of overwriting symbols not yet sent.
 #. The slot is done: the sample bank is released, and the tail is marked valid.
 
 No bank is read and written in the same cycle. A slot's code-channel and Cholesky
@@ -625,8 +628,11 @@ Lane array
 ----------
 
 The lane array has LANES lanes (default 4, at least 4). Each lane holds a
-48-word operand file F (32-bit complex words, word 47 normally zero), two
-local registers R0 and R1 and a 40-bit complex accumulator. The pipeline is
+48-word operand file F (32-bit complex words), two local registers R0 and R1
+and a 40-bit complex accumulator. At K = 16 a Cholesky row or three
+substitution rows fill all 48 words, so word 47 can hold a stale value after
+them. Every load of a 47-word response therefore also writes word 47, with the
+zero word of the code-channel bank. The pipeline is
 operand register, two multiply stages and accumulate, so the accumulator holds a
 dot product's final value 4 cycles after its last operation is presented.
 

@@ -1,14 +1,15 @@
 #!/bin/bash
-# Builds the testbench once into build/bench and runs each test (all of them, or those named).
+# Builds the testbench once into build/bench (or BENCH_OUT) and runs each test (all of them, or those named).
 set -u
 cd "$(dirname "$0")/.."
 
 CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
-OUT=build/bench
+OUT=${BENCH_OUT:-build/bench}
+JOBS=${BENCH_JOBS:-4}
 mkdir -p $OUT
 
-verilator --binary --timing -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps -j 4 \
+verilator --binary --timing -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps -j $JOBS \
   -I$CELLS $CELLS/primitives.v $CELLS/sky130_fd_sc_hd.v \
   $SRAM/sky130_sram_2kbyte_1rw1r_32x512_8.v $SRAM/sky130_sram_1kbyte_1rw1r_32x256_8.v \
   rtl/*.v tb/*.sv --top-module jd_tb --Mdir $OUT/obj -o jd_tb > $OUT/build.log 2>&1
@@ -18,13 +19,21 @@ if [ $? -ne 0 ]; then
   exit 1
 fi
 
-TESTS="workload two_pass small backpressure mixed core_reset cfg_reset both_reset dropped axi schedule regen_reset latency"
+TESTS="workload two_pass small backpressure mixed core_reset cfg_reset both_reset dropped axi schedule regen_reset latency
+  crossing_reset port_reset pair_stall random_start:core random_start:cfg random_start:both"
 failed=0
 total=0
 for test in ${@:-$TESTS}; do
-  log=$OUT/$test.log
+  # random_start:FIRST starts from random flops and memories with the FIRST reset applied first
+  case $test in
+    random_start:core) args="+test=random_start +first=core +verilator+rand+reset+2 +verilator+seed+1" ;;
+    random_start:cfg) args="+test=random_start +first=cfg +verilator+rand+reset+2 +verilator+seed+2" ;;
+    random_start:both) args="+test=random_start +first=both +verilator+rand+reset+2 +verilator+seed+3" ;;
+    *) args="+test=$test" ;;
+  esac
+  log=$OUT/${test/:/_}.log
   start=$(date +%s%N)
-  $OUT/obj/jd_tb +test=$test +period_ns=12.5 > $log 2>&1
+  $OUT/obj/jd_tb $args +period_ns=12.5 > $log 2>&1
   status=$?
   millis=$((($(date +%s%N) - start) / 1000000))
   total=$((total + millis))
@@ -37,7 +46,7 @@ for test in ${@:-$TESTS}; do
   else
     verdict="PASS"
   fi
-  printf "%-13s %s %5d.%02d s  %s\n" "$test" "$verdict" $((millis / 1000)) $((millis % 1000 / 10)) \
+  printf "%-17s %s %5d.%02d s  %s\n" "$test" "$verdict" $((millis / 1000)) $((millis % 1000 / 10)) \
     "$(grep -m 1 '^FIGURE' $log)"
 done
 

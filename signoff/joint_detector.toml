@@ -75,4 +75,12 @@ reason = "configuration reset, released through its two-flop synchronizer on cor
 [[extra_bench]]
 top = "jd_tb"
 files = ["tb/jd_tb.sv"]
-plusargs = ["+test=latency"]
+plusargs = [
+    "+test=latency",
+    "+test=crossing_reset",
+    "+test=port_reset",
+    "+test=pair_stall",
+    "+test=random_start +first=core +verilator+rand+reset+2 +verilator+seed+1",
+    "+test=random_start +first=cfg +verilator+rand+reset+2 +verilator+seed+2",
+    "+test=random_start +first=both +verilator+rand+reset+2 +verilator+seed+3",
+]

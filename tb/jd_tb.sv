@@ -28,6 +28,7 @@ module jd_tb;
   localparam int RANDOM = 1;
   localparam int RATE = 2;
   localparam int STRETCH = 3;
+  localparam int HOLD = 4;
 
   // Ports
   logic core_clk;
@@ -259,6 +260,8 @@ module jd_tb;
   int plan_first_chest [PLAN];
   int plan_last_chest [PLAN];
   int plan_last_sym [PLAN];
+  int plan_chip_at [PLAN];
+  int plan_hold [PLAN];
 
   function automatic int plan_entry(logic [31:0] ctrl, logic [31:0] size, logic [31:0] shift,
                                     logic [31:0] noise, logic [31:0] scramble, logic [31:0] midamble [4],
@@ -287,6 +290,8 @@ module jd_tb;
     plan_chest[e] = 0;
     plan_syms[e] = 0;
     plan_bad[e] = 0;
+    plan_chip_at[e] = -1;
+    plan_hold[e] = -1;
     return e;
   endfunction
 
@@ -344,6 +349,32 @@ module jd_tb;
     for (int n = 0; n < 4; n++)
       midamble[n] = 0;
     return plan_entry(32'h1, 32'h0101, 32'h0007_0D0D, 0, 0, midamble, samp_base, chest_base, expect_base, 1);
+  endfunction
+
+  // The register defaults with zero estimates give a zero response on all 16
+  // codes, so every soft symbol is zero with its code in order, whatever the
+  // chips. The vectors are made once and shared by every such slot.
+  int default_samp_base;
+  int default_chest_base;
+  int default_expect_base;
+
+  function automatic int plan_default_slot();
+    logic [31:0] midamble [4];
+    if (default_samp_base < 0) begin
+      default_samp_base = samp_fill;
+      for (int n = 0; n < SLOT_CHIPS; n++)
+        samp_mem[samp_fill++] = n * 32'h0B07;
+      default_chest_base = chest_fill;
+      for (int n = 0; n < 16 * 32; n++)
+        chest_mem[chest_fill++] = 0;
+      default_expect_base = expect_fill;
+      for (int n = 0; n < 44 * 16; n++)
+        expect_mem[expect_fill++] = (n % 16) << 16;
+    end
+    for (int n = 0; n < 4; n++)
+      midamble[n] = reg_default(6 + n);
+    return plan_entry(reg_default(1), reg_default(2), reg_default(3), reg_default(4), reg_default(5), midamble,
+                      default_samp_base, default_chest_base, default_expect_base, 1);
   endfunction
 
   function automatic bit entry_done(int e);
@@ -408,6 +439,7 @@ module jd_tb;
   int release_edges [3];
   int last_low [3];
   int release_cycle;
+  int assert_cycle;
 
   function automatic void track_resets();
     bit asserted [3];
@@ -511,6 +543,13 @@ module jd_tb;
   int rate_words;
   int stretch_left;
   int stretch_kind;
+  int hold_cycles;
+  int hold_left;
+  int hold_entry;
+
+  // Cleared while a domain starts from random flops and has not been reset yet
+  bit core_known;
+  bit cfg_known;
 
   function automatic void accept_chip();
     int e;
@@ -589,6 +628,7 @@ module jd_tb;
   endfunction
 
   function automatic bit sink_ready();
+    int e;
     case (sym_pace)
       RANDOM: return chance(sym_percent);
       STRETCH: begin
@@ -600,6 +640,23 @@ module jd_tb;
         stretch_left--;
         return stretch_kind == 2 || (stretch_kind == 1 && chance(30));
       end
+      HOLD: begin
+        // low for hold_cycles from the first offer of symbol plan_hold of a slot
+        e = sym_entry;
+        while (e < plan_len && plan_sym_count[e] == 0)
+          e++;
+        if (post.sym_valid && e < plan_len && sym_word == plan_hold[e] && hold_entry != e) begin
+          hold_entry = e;
+          hold_left = hold_cycles;
+          note($sformatf("slot %0d: sym_ready held low for %0d cycles from symbol %0d at cycle %0d", e,
+                         hold_cycles, sym_word, cycle));
+        end
+        if (hold_left > 0) begin
+          hold_left--;
+          return 0;
+        end
+        return 1;
+      end
       default: return 1;
     endcase
   endfunction
@@ -607,6 +664,8 @@ module jd_tb;
   function automatic bit chip_due();
     if (plan_probe[samp_entry] && samp_chip == 0)
       return probe_lined_up();
+    if (plan_chip_at[samp_entry] >= 0 && samp_chip == 0)
+      return cycle >= plan_chip_at[samp_entry] - 1;
     case (samp_pace)
       RANDOM: return chance(samp_percent);
       RATE: return cycle >= rate_origin + rate_words * 125 / 2;
@@ -650,7 +709,7 @@ module jd_tb;
   endfunction
 
   function automatic void check_stream_holds();
-    if (near_reset(0) || !pre.sym_valid || sym_ready)
+    if (near_reset(0) || !core_known || !pre.sym_valid || sym_ready)
       return;
     if (!post.sym_valid)
       error("sym_valid dropped before the symbol was taken");
@@ -794,7 +853,7 @@ module jd_tb;
   function automatic void axi_edge();
     int id;
     bit judged;
-    judged = cycle > 3 && !near_reset(1);
+    judged = cycle > 3 && !near_reset(1) && cfg_known;
 
     // responses
     if (pre.bvalid && s_axil_bready) begin
@@ -1157,17 +1216,24 @@ module jd_tb;
   // edges. A core reset also resets the sources and the sink, which start
   // again from plan entry restart (none if it is negative) while the block is
   // still in reset, so that the first transfer can come in the first cycle.
+  // With source_lag set, the sources and the sink go on for that many edges
+  // first, as they would behind a synchronizer of their own.
+  int source_lag;
+
   task automatic reset_pulse(bit core, bit cfg, int restart);
-    if (core) begin
+    assert_cycle = cycle;
+    if (core)
       core_rst_n = 0;
+    if (cfg)
+      cfg_rst_n = 0;
+    if (core) begin
+      wait_cycles(source_lag);
       streams_halted = 1;
       samp_valid = 0;
       chest_valid = 0;
       sym_ready = 0;
     end
-    if (cfg)
-      cfg_rst_n = 0;
-    wait_cycles(3);
+    wait_cycles(core ? 3 - source_lag : 3);
     if (core) begin
       for (int e = epoch_base; e < samp_release && e < plan_len; e++)
         if (!entry_done(e) && e != restart)
@@ -1193,7 +1259,7 @@ module jd_tb;
 
   // The block takes a chip in the first cycle after the synchronized reset ends.
   task automatic expect_first_chip(int e);
-    while (plan_chips[e] == 0 && cycle <= release_cycle + 4)
+    while (plan_chips[e] == 0 && cycle < release_cycle + 4)
       @(tick);
     if (plan_chips[e] == 0)
       error($sformatf("no chip accepted by the fourth edge after the reset pin was released"));
@@ -1804,6 +1870,342 @@ module jd_tb;
     slots_expect(plan_len, 0);
   endtask
 
+  // An AXI read and a write of an unchanged value, presented from the cycle
+  // the pins rise, as the first accesses after a reset
+  task automatic first_access_after_reset(logic [11:0] addr);
+    int read_id;
+    int write_id;
+    read_id = axi_issue_read(addr);
+    write_id = axi_issue_write(ADDR_SCRAMBLE, reg_value[5], 4'hF, 0);
+    axi_wait(read_id);
+    axi_wait(write_id);
+    if (axi_aborted[read_id] || axi_aborted[write_id] || axi_resp[read_id] != OKAY || axi_resp[write_id] != OKAY)
+      error($sformatf("first AXI read of %h and write after the reset: rresp %b, bresp %b", addr,
+                      axi_resp[read_id], axi_resp[write_id]));
+    else if (axi_cycle[read_id] > release_cycle + 10 || axi_cycle[write_id] > release_cycle + 10)
+      error($sformatf("first AXI read and write after the reset accepted %0d and %0d cycles after release",
+                      axi_cycle[read_id] - release_cycle, axi_cycle[write_id] - release_cycle));
+  endtask
+
+  // With no slot in the block, no estimate is taken and no symbol is offered.
+  task automatic expect_quiet(int cycles);
+    repeat (cycles) begin
+      @(tick);
+      if (post.chest_ready || post.sym_valid)
+        error($sformatf("chest_ready %b sym_valid %b with no slot in the block", post.chest_ready,
+                        post.sym_valid));
+    end
+  endtask
+
+  // A read of SLOTS or STATUS accepted by the second edge after the core_rst_n
+  // pin falls returns the old value, and from the fourth edge on the cleared
+  // one. The third edge may give either.
+  function automatic void judge_core_read(int id, logic [31:0] old_value, logic [31:0] cleared_value,
+                                         logic [31:0] mask);
+    int edge_after;
+    logic [31:0] value;
+    if (axi_aborted[id] || axi_resp[id] != OKAY) begin
+      error($sformatf("read of %h beside a core reset lost or answered %b", axi_data_addr[id], axi_resp[id]));
+      return;
+    end
+    edge_after = axi_cycle[id] - assert_cycle;
+    value = axi_data[id] & mask;
+    if (value != (old_value & mask) && (edge_after <= 2 || value != (cleared_value & mask)))
+      error($sformatf("read of %h accepted on edge %0d of a core reset: %h, expected %h%s", axi_data_addr[id],
+                      edge_after, axi_data[id], old_value & mask,
+                      edge_after <= 2 ? "" : $sformatf(" or %h", cleared_value & mask)));
+    else if (edge_after >= 4 && value != (cleared_value & mask))
+      error($sformatf("read of %h accepted on edge %0d of a core reset: %h, expected the cleared %h",
+                      axi_data_addr[id], edge_after, axi_data[id], cleared_value & mask));
+  endfunction
+
+  // core_rst_n alone on the given core_clk cycle of an AXI write and two reads
+  // of core-side registers. The slave is not in reset, so every transfer
+  // completes and is judged as usual.
+  task automatic core_reset_during_axi(int offset, bit status_first);
+    int write_id;
+    int slots_id;
+    int status_id;
+    int slots_after_id;
+    int status_after_id;
+    logic [31:0] slots_before;
+    logic [31:0] status_before;
+    logic [1:0] resp;
+    reg_read(ADDR_SLOTS, slots_before, resp);
+    reg_read(ADDR_STATUS, status_before, resp);
+    wait_cfg_phase(0);
+    write_id = axi_issue_write(ADDR_NOISE, $urandom_range(65535), 4'hF, 0);
+    if (status_first)
+      status_id = axi_issue_read(ADDR_STATUS);
+    slots_id = axi_issue_read(ADDR_SLOTS);
+    if (!status_first)
+      status_id = axi_issue_read(ADDR_STATUS);
+    wait_cycles(offset);
+    reset_pulse(1, 0, -1);
+
+    // The first reads after release queue behind those two. STATUS.BUSY
+    // follows the slots in flight, so it is left out of the comparison.
+    slots_after_id = axi_issue_read(ADDR_SLOTS);
+    status_after_id = axi_issue_read(ADDR_STATUS);
+    axi_wait(write_id);
+    if (axi_aborted[write_id] || axi_resp[write_id] != OKAY)
+      error($sformatf("write of NOISE beside a core reset lost or answered %b", axi_resp[write_id]));
+    axi_wait(slots_id);
+    judge_core_read(slots_id, slots_before, 0, 32'hFFFF_FFFF);
+    axi_wait(status_id);
+    judge_core_read(status_id, status_before, 0, 32'hFFFF_FFFE);
+    axi_wait(slots_after_id);
+    judge_core_read(slots_after_id, slots_before, 0, 32'hFFFF_FFFF);
+    axi_wait(status_after_id);
+    judge_core_read(status_after_id, status_before, 0, 32'hFFFF_FFFE);
+    check_registers();
+  endtask
+
+  // The first chip of slot e is accepted on edge capture_edge after the
+  // cfg_rst_n pin falls.
+  task automatic cfg_reset_at_capture(int e, int capture_edge);
+    @(tick);
+    plan_chip_at[e] = cycle + 1 + capture_edge;
+    release_entry(e);
+    @(tick);
+    reset_pulse(0, 1, -1);
+    wait_first_chip(e);
+    if (plan_first_chip[e] != plan_chip_at[e])
+      error($sformatf("first chip of slot %0d accepted on edge %0d after the cfg_rst_n pin fell, not edge %0d", e,
+                      plan_first_chip[e] - assert_cycle, capture_edge));
+  endtask
+
+  // Resets on each core_clk cycle of the transfers between the two clocks.
+  // A slot whose shadow is captured up to the second edge after the cfg_rst_n
+  // pin falls takes the registers as programmed, and from the fourth edge on
+  // their defaults. The third edge may give either and is left out.
+  task automatic run_crossing_reset();
+    int small_case;
+    int e;
+    int programmed;
+    int chain;
+    int capture_edges [7] = '{1, 2, 4, 5, 6, 7, 8};
+    load_case(primary("small"), small_case);
+    check_r8 = 1;
+
+    e = plan_case_slot(small_case, 0, 0);
+    program_entry(e);
+    release_entry(e);
+    wait_done(e);
+    programmed = e;
+
+    // core_rst_n alone beside reads of SLOTS and STATUS, cutting a slot
+    for (int n = 0; n < 16; n++) begin
+      e = plan_case_slot(small_case, 1, 0);
+      release_entry(e);
+      wait_chips(e, 200);
+      core_reset_during_axi(n % 8, n >= 8);
+      e = plan_case_slot(small_case, 0, 0);
+      program_entry(e);
+      release_entry(e);
+      wait_done(e);
+    end
+    wait_idle();
+    status_expect(0, 1, 0);
+    slots_expect(1, 0);
+
+    // cfg_rst_n alone around the edge that captures the shadow
+    chain = 1;
+    foreach (capture_edges[n]) begin
+      if (capture_edges[n] <= 2)
+        e = plan_case_slot(small_case, chain++, 0);
+      else
+        e = plan_default_slot();
+      program_entry(programmed);
+      cfg_reset_at_capture(e, capture_edges[n]);
+      wait_done(e);
+      wait_idle();
+    end
+    check_registers();
+    status_expect(0, 1, 0);
+    slots_expect(1 + $size(capture_edges), 0);
+  endtask
+
+  // Each reset in mid-traffic on each stream, with the sources and the sink
+  // going on through the synchronizer's two edges. After a reset that clears
+  // the registers, the restarted slot is a default one.
+  task automatic run_port_reset();
+    int small_case;
+    int e;
+    int restart;
+    int chain;
+    int completed;
+    int dropped;
+    bit core;
+    bit cfg;
+    load_case(primary("small"), small_case);
+    check_r8 = 1;
+    source_lag = 2;
+    chain = 0;
+    completed = 0;
+    dropped = 0;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int port = 0; port < 3; port++) begin
+        core = kind != 1;
+        cfg = kind != 0;
+
+        // A dropped slot clears the tail once the case's slots are used up.
+        if (chain == case_slots[small_case]) begin
+          e = plan_case_slot(small_case, 0, 1);
+          program_entry(e);
+          release_entry(e);
+          wait_done(e);
+          dropped++;
+          chain = 0;
+        end
+        e = plan_case_slot(small_case, chain, 0);
+        program_entry(e);
+        release_entry(e);
+
+        // mid-chips, mid-estimates, or with a symbol on offer
+        case (port)
+          0: wait_chips(e, SLOT_CHIPS / 2);
+          1: begin
+            wait_estimates(e, plan_chest_words[e] / 2);
+            while (!post.chest_ready)
+              @(tick);
+          end
+          default: begin
+            wait_symbols(e, plan_sym_count[e] / 2);
+            while (!post.sym_valid)
+              @(tick);
+          end
+        endcase
+
+        restart = -1;
+        if (!cfg)
+          restart = plan_case_slot(small_case, 0, 0);
+        else if (core && port == 0)
+          restart = plan_default_slot();
+        reset_pulse(core, cfg, restart);
+        fork
+          first_access_after_reset(ADDR_SIZE);
+          if (restart >= 0)
+            expect_first_chip(restart);
+        join
+        check_registers();
+
+        if (core) begin
+          completed = 0;
+          dropped = 0;
+          chain = 0;
+        end
+        if (!core) begin
+          wait_done(e);
+          completed++;
+          chain++;
+        end else if (restart >= 0) begin
+          wait_done(restart);
+          completed++;
+          chain = 1;
+        end
+        wait_idle();
+        status_expect(0, completed > 0 ? 1 : 0, 0);
+        slots_expect(completed, dropped);
+      end
+    end
+  endtask
+
+  // Power-up from random flops and memories. With +first=core or +first=cfg
+  // that reset acts alone first and then the other one alone, and with
+  // +first=both the two act together, each for the minimum four cycles. A
+  // domain is not judged before its own reset.
+  logic [63:0] start_noise;
+
+  task automatic random_power_up();
+    string first;
+    if (!$value$plusargs("first=%s", first))
+      first = "both";
+    if (start_noise == 0)
+      finish_now("random_start needs +verilator+rand+reset+2, as the bench's flops started at zero");
+    case (first)
+      "core": begin
+        cfg_rst_n = 1;
+        cfg_known = 0;
+        wait_cycles(4);
+        core_rst_n = 1;
+        release_cycle = cycle;
+        expect_quiet(64);
+        reset_pulse(0, 1, -1);
+        cfg_known = 1;
+        first_write_after_reset(0, ADDR_NOISE, $urandom_range(65535));
+      end
+      "cfg": begin
+        core_rst_n = 1;
+        core_known = 0;
+        streams_halted = 1;
+        wait_cycles(4);
+        cfg_rst_n = 1;
+        release_cycle = cycle;
+        first_write_after_reset(0, ADDR_NOISE, $urandom_range(65535));
+        check_registers();
+        core_known = 1;
+        reset_pulse(1, 0, -1);
+        expect_quiet(64);
+      end
+      "both": begin
+        wait_cycles(4);
+        core_rst_n = 1;
+        cfg_rst_n = 1;
+        release_cycle = cycle;
+        first_write_after_reset(0, ADDR_NOISE, $urandom_range(65535));
+        expect_quiet(64);
+      end
+      default: finish_now($sformatf("unknown +first=%s", first));
+    endcase
+  endtask
+
+  task automatic run_random_start();
+    int id;
+    int e;
+    check_registers();
+    status_expect(0, 0, 0);
+    slots_expect(0, 0);
+
+    load_case(primary("workload"), id);
+    e = plan_case_slot(id, 0, 0);
+    check_r8 = 1;
+    program_entry(e);
+    release_entry(e);
+    wait_done(e);
+    wait_idle();
+    status_expect(0, 1, 0);
+    slots_expect(1, 0);
+  endtask
+
+  // sym_ready is held low for 2,000 cycles from the first symbol of a pair,
+  // longer than the pair's regeneration, while the next pair or the next slot
+  // waits for the d words still to be sent. The next slot's estimates may
+  // then start with symbols outstanding, so R8 is not checked here.
+  localparam int PAIR_HOLD_CYCLES = 2000;
+
+  task automatic run_pair_stall();
+    int workload;
+    int two_pass;
+    int e [5];
+    load_case(primary("workload"), workload);
+    load_case("two_pass", two_pass);
+    e[0] = plan_case_slot(workload, 0, 0);
+    e[1] = plan_case_slot(workload, 1, 0);
+    e[2] = plan_case_slot(workload, 2, 0);
+    e[3] = plan_case_slot(workload, 3, 1);
+    e[4] = plan_case_slot(two_pass, 0, 0);
+    plan_hold[e[0]] = 0;
+    plan_hold[e[1]] = 22 * plan_k[e[1]];
+    plan_hold[e[4]] = 0;
+    sym_pace = HOLD;
+    hold_cycles = PAIR_HOLD_CYCLES;
+    run_pipelined(0, plan_len - 1);
+    wait_idle();
+    slots_expect(4, 1);
+  endtask
+
   // End of run
   task automatic finish_run();
     int checked;
@@ -1877,6 +2279,9 @@ module jd_tb;
     expect_fill = 0;
     case_count = 0;
     plan_len = 0;
+    default_samp_base = -1;
+    default_chest_base = -1;
+    default_expect_base = -1;
     for (int e = 0; e < PLAN; e++) begin
       plan_chips[e] = 0;
       plan_probe[e] = 0;
@@ -1888,6 +2293,8 @@ module jd_tb;
       last_low[i] = 0;
     end
     release_cycle = 0;
+    assert_cycle = 0;
+    source_lag = 0;
     pulse_count = 0;
     last_pulse = -1;
 
@@ -1913,6 +2320,11 @@ module jd_tb;
     rate_words = 0;
     stretch_left = 0;
     stretch_kind = 0;
+    hold_cycles = 0;
+    hold_left = 0;
+    hold_entry = -1;
+    core_known = 1;
+    cfg_known = 1;
 
     reg_model_reset();
     write_queue.delete();
@@ -1956,7 +2368,8 @@ module jd_tb;
       case_root = "tests/cases";
     case (test_name)
       "workload": max_cycles = 330000;
-      "two_pass", "schedule", "backpressure", "core_reset", "mixed", "regen_reset": max_cycles = 400000;
+      "two_pass", "schedule", "backpressure", "core_reset", "mixed", "regen_reset", "crossing_reset", "pair_stall":
+        max_cycles = 400000;
       default: max_cycles = 200000;
     endcase
     idle_limit = 100000;
@@ -1965,7 +2378,10 @@ module jd_tb;
     fork
       run_clock();
     join_none
-    power_up();
+    if (test_name == "random_start")
+      random_power_up();
+    else
+      power_up();
 
     case (test_name)
       "workload": run_workload();
@@ -1981,6 +2397,10 @@ module jd_tb;
       "schedule": run_schedule();
       "regen_reset": run_regen_reset();
       "latency": run_latency();
+      "crossing_reset": run_crossing_reset();
+      "port_reset": run_port_reset();
+      "random_start": run_random_start();
+      "pair_stall": run_pair_stall();
       default: finish_now($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
