@@ -160,7 +160,11 @@ first level's buffers stand an eighth of their arm out from the centre to keep
 both the drop and the 1,161 um arms under 0.40 ns, the leaf gates are sdlclkp_4
 cloned by placed cluster, and every SRAM clock pin has its own stand-in at the
 gate level. The specification now states the 25% duty cycle of T4, which the SDC
-already had. T5 to T8 stay open with the tests named in the table.
+already had. T7 and T8 hold in the RTL: the sequencer waits for the symbol
+output before the next pair, and every response load writes word 47, so the
+specification now states both and the runs in the table check them. T5 and T6
+are faults of the window arithmetic, measured row by row and held by
+``model/test_review.py``. Their fixes are not made, and both stay open.
 
 These cases were worked and showed no fault:
 
