@@ -298,7 +298,7 @@ Cycle schedule of the reference model
 
 The reference model counts the cycles of each phase from the lane mapping of
 *Implementation*: every phase runs at the lower of the lane rate and the port
-rate, operand files are loaded before their lanes work, results come 8 cycles
+rate, operand files are loaded before their lanes work, results come 9 cycles
 after the last operation, and the substitution loop takes 5 cycles. It assumes
 that the estimates arrive after the chips, so only the last writes of the
 estimates phase fall after the slot's last input word. For K = 16, W = 32 and one
@@ -307,8 +307,8 @@ pass at 4 lanes:
 .. include:: schedule_table.rst
 
 At 3 lanes the split substitution, which needs four lanes, falls back to one lane
-per field, and the slot takes 56,123 cycles, which is over the 54,000 of a slot.
-At 5 lanes the fifth lane idles in substitution and the slot takes 35,480. The
+per field, and the slot takes 56,213 cycles, which is over the 54,000 of a slot.
+At 5 lanes the fifth lane idles in substitution and the slot takes 35,574. The
 RTL therefore needs at least 4 lanes, and the trial synthesis decides between 4
 and 5.
 
@@ -478,8 +478,9 @@ leaf gates, the stand-ins and the ``cfg_clk_out`` gate.
 The leaf gates are sdlclkp_4 only. Every gate that drives more than 15
 registers, or registers spread over more than 90 um (width plus height), is
 cloned once for each placed cluster, halved at the widest gap between
-neighbours, so a leaf net stays under about 45 fF. The RTL's 298 gates become
-about 3,600. The ``cfg_clk`` gate is cloned the same way, and the SDC defines
+neighbours, so a leaf net stays under about 45 fF. The 298 gates of the r08 RTL
+became about 3,600, and the lane input registers add 13 gates to the RTL. The
+``cfg_clk`` gate is cloned the same way, and the SDC defines
 ``cfg_clk`` on the outputs of all of its clones. Its clones that drive the
 register file's byte gates are one gate deeper, so they hang on a tap buffer of
 their own, a feeder's delay ahead of the other gates. Registers without a gate
@@ -632,9 +633,11 @@ The lane array has LANES lanes (default 4, at least 4). Each lane holds a
 and a 40-bit complex accumulator. At K = 16 a Cholesky row or three
 substitution rows fill all 48 words, so word 47 can hold a stale value after
 them. Every load of a 47-word response therefore also writes word 47, with the
-zero word of the code-channel bank. The pipeline is
-operand register, two multiply stages and accumulate, so the accumulator holds a
-dot product's final value 4 cycles after its last operation is presented.
+zero word of the code-channel bank. The pipeline is input register, operand
+register, two multiply stages and accumulate, so the accumulator holds a dot
+product's final value 5 cycles after its last operation is presented. Each lane
+has its own input register for the operation and the writes, so that the
+broadcast to the lanes has a whole cycle.
 
 A lane operation is presented in one cycle on these inputs:
 
@@ -673,10 +676,10 @@ by an operation presented in cycle t + 1.
 Results leave on two ports, port 0 for lanes 0, 2, 4 and port 1 for lanes 1 and
 3, each {valid, lane[2:0], data[31:0], raw_i[39:0], raw_q[39:0], tag[15:0]}. For
 an operation with lc_last presented in cycle c, each port gives its first lane's
-result in cycle c + 8 and its next lanes' in the cycles after. With lc_pair, port
-0 gives acc(0) + acc(2) and port 1 gives acc(1) + acc(3), both in cycle c + 8.
+result in cycle c + 9 and its next lanes' in the cycles after. With lc_pair, port
+0 gives acc(0) + acc(2) and port 1 gives acc(1) + acc(3), both in cycle c + 9.
 Operations with lc_last must be at least ceil(LANES / 2) cycles apart. The
-substitution loop, from the final accumulate (cycle c + 4) through pair sum,
+substitution loop, from the final accumulate (cycle c + 5) through pair sum,
 scaling, rounding and the file write to an operation that reads the result, takes
 5 cycles.
 

@@ -80,9 +80,9 @@ module factorizer #(
     localparam [5:0] GROUP_ROWS = LANES[5:0];
 
     // An operation that reads the newest file word is decided FILE_GAP cycles after the
-    // solve that writes it, because the result reaches the file 14 cycles after that
+    // solve that writes it, because the result reaches the file 15 cycles after that
     // decision (one more per later port slot) and a file read comes 5 cycles after its own.
-    localparam integer FILE_CYCLES = 10 + (LANES - 1) / 2;
+    localparam integer FILE_CYCLES = 11 + (LANES - 1) / 2;
     localparam integer LAST_CYCLES = (LANES + 1) / 2;
     localparam [3:0] FILE_GAP = FILE_CYCLES[3:0];
     localparam [1:0] LAST_GAP = LAST_CYCLES[1:0];

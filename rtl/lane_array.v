@@ -1,10 +1,11 @@
 // LANES complex multiply-accumulate lanes with shared result scaling
 //
-// Each lane accumulates on its own. The fields of an operation with lc_last follow it
-// down a four-stage pipeline and meet the final accumulator four cycles after it was
-// presented. Two scaling pipelines, one per result port, then take the lanes of the
-// port in turn (lane 0 or 1 straight from the accumulator, higher lanes from a capture
-// register) through pair sum, RS and SAT24, the solve multiply and the final shift.
+// Each lane registers its own copy of the operation and write inputs, then accumulates
+// on its own. The fields of an operation with lc_last follow it down a five-stage
+// pipeline and meet the final accumulator five cycles after it was presented. Two
+// scaling pipelines, one per result port, then take the lanes of the port in turn (lane
+// 0 or 1 straight from the accumulator, higher lanes from a capture register) through
+// pair sum, RS and SAT24, the solve multiply and the final shift.
 module lane_array #(
     parameter LANES = 4
 ) (
@@ -76,31 +77,113 @@ module lane_array #(
     generate
         for (l = 0; l < LANES; l = l + 1) begin : g_lane
             wire upper = lc_split && l >= 2;
+            wire op_take = lc_valid & lc_mask[l];
+            wire file_take = fw0_mask[l] | fw1_mask[l];
+            wire local_take = lw_mask[l];
+
+            // input register
+            // The lanes lie up to 3 mm apart, so the broadcast gets a cycle of its own
+            // here and the operand register a cycle for the file read alone.
+            reg         op_valid;
+            reg  [31:0] op_bus;
+            reg  [5:0]  op_addr;
+            reg         op_local;
+            reg         op_sel;
+            reg         op_conj_a;
+            reg         op_conj_f;
+            reg         op_load;
+            reg         op_shift14;
+            reg         op_first;
+            reg         op_neg;
+            reg         file_we;
+            reg  [5:0]  file_addr;
+            reg  [31:0] file_data;
+            reg         local_we;
+            reg         local_sel;
+            reg  [31:0] local_data;
+            wire        op_clk;
+            wire        file_clk;
+            wire        local_clk;
+
+            clock_gate u_op_gate (
+                .clk         (clk),
+                .enable      (op_take),
+                .test_enable (scan_en),
+                .gated_clk   (op_clk)
+            );
+
+            clock_gate u_file_gate (
+                .clk         (clk),
+                .enable      (file_take),
+                .test_enable (scan_en),
+                .gated_clk   (file_clk)
+            );
+
+            clock_gate u_local_gate (
+                .clk         (clk),
+                .enable      (local_take),
+                .test_enable (scan_en),
+                .gated_clk   (local_clk)
+            );
+
+            always @(posedge op_clk) begin
+                op_bus <= upper ? lc_bus1 : lc_bus0;
+                op_addr <= upper ? lc_addr1 : lc_addr0;
+                op_local <= lc_local;
+                op_sel <= lc_sel;
+                op_conj_a <= lc_conj_a;
+                op_conj_f <= lc_conj_f;
+                op_load <= lc_load;
+                op_shift14 <= lc_shift14;
+                op_first <= lc_first;
+                op_neg <= lc_neg;
+            end
+
+            // A lane takes one write per cycle, port 0 first, so the port is chosen
+            // ahead of the register.
+            always @(posedge file_clk) begin
+                file_addr <= fw0_mask[l] ? fw0_addr : fw1_addr;
+                file_data <= fw0_mask[l] ? fw0_data : fw1_data;
+            end
+
+            always @(posedge local_clk) begin
+                local_sel <= lw_sel;
+                local_data <= lw_data;
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    op_valid <= 1'b0;
+                    file_we <= 1'b0;
+                    local_we <= 1'b0;
+                end else begin
+                    op_valid <= op_take;
+                    file_we <= file_take;
+                    local_we <= local_take;
+                end
+            end
 
             mac_lane u_lane (
                 .clk        (clk),
                 .rst_n      (rst_n),
                 .scan_en    (scan_en),
-                .op_valid   (lc_valid & lc_mask[l]),
-                .op_bus     (upper ? lc_bus1 : lc_bus0),
-                .op_addr    (upper ? lc_addr1 : lc_addr0),
-                .op_local   (lc_local),
-                .op_sel     (lc_sel),
-                .op_conj_a  (lc_conj_a),
-                .op_conj_f  (lc_conj_f),
-                .op_load    (lc_load),
-                .op_shift14 (lc_shift14),
-                .op_first   (lc_first),
-                .op_neg     (lc_neg),
-                .fw0_we     (fw0_mask[l]),
-                .fw0_addr   (fw0_addr),
-                .fw0_data   (fw0_data),
-                .fw1_we     (fw1_mask[l] & ~fw0_mask[l]),
-                .fw1_addr   (fw1_addr),
-                .fw1_data   (fw1_data),
-                .lw_we      (lw_mask[l]),
-                .lw_sel     (lw_sel),
-                .lw_data    (lw_data),
+                .op_valid   (op_valid),
+                .op_bus     (op_bus),
+                .op_addr    (op_addr),
+                .op_local   (op_local),
+                .op_sel     (op_sel),
+                .op_conj_a  (op_conj_a),
+                .op_conj_f  (op_conj_f),
+                .op_load    (op_load),
+                .op_shift14 (op_shift14),
+                .op_first   (op_first),
+                .op_neg     (op_neg),
+                .file_we    (file_we),
+                .file_addr  (file_addr),
+                .file_data  (file_data),
+                .lw_we      (local_we),
+                .lw_sel     (local_sel),
+                .lw_data    (local_data),
                 .acc_i      (acc_i[l]),
                 .acc_q      (acc_q[l])
             );
@@ -110,14 +193,14 @@ module lane_array #(
     // fields of lc_last operations, aligned with the final accumulate
     localparam FIELDS = LANES + 41;
 
-    reg  [4:1]        last_stage;
-    wire [FIELDS-1:0] field_stage [0:4];
+    reg  [5:1]        last_stage;
+    wire [FIELDS-1:0] field_stage [0:5];
     wire [5:0]        lc_scale = lc_post == POST_SOLVE ? {1'b0, lc_e} : lc_post == POST_RAW ? 6'd0 : lc_shift;
 
     assign field_stage[0] = {lc_mask, lc_post, lc_scale, lc_m, lc_pair, lc_tag};
 
     generate
-        for (l = 1; l <= 4; l = l + 1) begin : g_field
+        for (l = 1; l <= 5; l = l + 1) begin : g_field
             reg  [FIELDS-1:0] value;
             wire              field_clk;
 
@@ -136,12 +219,12 @@ module lane_array #(
         end
     endgenerate
 
-    wire [LANES-1:0] last_mask = field_stage[4][FIELDS-1:41];
-    wire [1:0]       last_post = field_stage[4][40:39];
-    wire [5:0]       last_scale = field_stage[4][38:33];
-    wire [15:0]      last_m = field_stage[4][32:17];
-    wire             last_pair = field_stage[4][16];
-    wire [15:0]      last_tag = field_stage[4][15:0];
+    wire [LANES-1:0] last_mask = field_stage[5][FIELDS-1:41];
+    wire [1:0]       last_post = field_stage[5][40:39];
+    wire [5:0]       last_scale = field_stage[5][38:33];
+    wire [15:0]      last_m = field_stage[5][32:17];
+    wire             last_pair = field_stage[5][16];
+    wire [15:0]      last_tag = field_stage[5][15:0];
 
     // port slots, lane 2j or 2j + 1 in slot j
     reg  [SLOTS-1:0] slot;
@@ -149,16 +232,16 @@ module lane_array #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            last_stage <= 4'd0;
+            last_stage <= 5'd0;
             slot_delay <= {(SLOTS-1){1'b0}};
         end else begin
-            last_stage <= {last_stage[3:1], lc_valid & lc_last};
+            last_stage <= {last_stage[4:1], lc_valid & lc_last};
             slot_delay <= slot[SLOTS-2:0];
         end
     end
 
     always @* begin
-        slot = {slot_delay, last_stage[4]};
+        slot = {slot_delay, last_stage[5]};
     end
 
     // capture of the lanes that leave after the first slot
@@ -178,7 +261,7 @@ module lane_array #(
 
             clock_gate u_capture_gate (
                 .clk         (clk),
-                .enable      (last_stage[4] & last_mask[l]),
+                .enable      (last_stage[5] & last_mask[l]),
                 .test_enable (scan_en),
                 .gated_clk   (capture_clk)
             );

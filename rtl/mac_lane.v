@@ -22,12 +22,9 @@ module mac_lane (
     input  wire        op_first,
     input  wire        op_neg,
 
-    input  wire        fw0_we,
-    input  wire [5:0]  fw0_addr,
-    input  wire [31:0] fw0_data,
-    input  wire        fw1_we,
-    input  wire [5:0]  fw1_addr,
-    input  wire [31:0] fw1_data,
+    input  wire        file_we,
+    input  wire [5:0]  file_addr,
+    input  wire [31:0] file_data,
     input  wire        lw_we,
     input  wire        lw_sel,
     input  wire [31:0] lw_data,
@@ -41,12 +38,8 @@ module mac_lane (
     genvar w;
 
     // operand file
-    // A lane takes one write per cycle, port 0 first, so the port is chosen once here.
     // Each word has its own clock gate: the decoded enable then drives one gate instead
     // of 32 flop enables, which was the longest path at placement.
-    wire        file_we = fw0_we | fw1_we;
-    wire [5:0]  file_addr = fw0_we ? fw0_addr : fw1_addr;
-    wire [31:0] file_data = fw0_we ? fw0_data : fw1_data;
     wire [31:0] file_word [0:47];
 
     generate

@@ -73,7 +73,7 @@ module regenerator #(
     localparam       HALF = (LANES + 1) / 2;
     localparam       SPACING_MIN = (HALF < 2) ? 2 : HALF;
 
-    // A chip's tail read falls 5 cycles after its lc_last and its write LANES + 8
+    // A chip's tail read falls 6 cycles after its lc_last and its write LANES + 9
     // cycles after, so the grid must not divide LANES + 3.
     localparam       SPACING = ((LANES + 3) % SPACING_MIN == 0) ? SPACING_MIN + 1 : SPACING_MIN;
     localparam [2:0] SPACING_WIDE = SPACING;
@@ -85,7 +85,7 @@ module regenerator #(
     localparam [2:0] CHIPS = 3'd3;
     localparam [2:0] DRAIN = 3'd4;
 
-    localparam [4:0] DRAIN_CYCLES = 5'd14 + LANE_COUNT;
+    localparam [4:0] DRAIN_CYCLES = 5'd15 + LANE_COUNT;
 
     function automatic [15:0] sat_add16;
         input [15:0] a;
@@ -410,16 +410,16 @@ module regenerator #(
         end
     end
 
-    // Partial-sum reads, five cycles after lc_last
+    // Partial-sum reads, six cycles after lc_last
 
-    reg  [4:0] fetch_valid;
-    reg  [7:0] fetch_addr [0:4];
+    reg  [5:0] fetch_valid;
+    reg  [7:0] fetch_addr [0:5];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fetch_valid <= 5'd0;
+            fetch_valid <= 6'd0;
         end else begin
-            fetch_valid <= {fetch_valid[3:0], lc_last & ~lc_tag[11]};
+            fetch_valid <= {fetch_valid[4:0], lc_last & ~lc_tag[11]};
         end
     end
 
@@ -429,6 +429,7 @@ module regenerator #(
         fetch_addr[2] <= fetch_addr[1];
         fetch_addr[3] <= fetch_addr[2];
         fetch_addr[4] <= fetch_addr[3];
+        fetch_addr[5] <= fetch_addr[4];
     end
 
     // Code-order sum
@@ -501,9 +502,9 @@ module regenerator #(
 
     wire store = chain_valid[LANES-1];
 
-    assign tail_en = store | fetch_valid[4];
+    assign tail_en = store | fetch_valid[5];
     assign tail_we = store;
-    assign tail_addr = store ? chain_addr[LANES-1] : (fetch_valid[4] ? fetch_addr[4] : 8'd0);
+    assign tail_addr = store ? chain_addr[LANES-1] : (fetch_valid[5] ? fetch_addr[5] : 8'd0);
     assign tail_wdata = chain_sum[32*LANES-1 -: 32] & {32{store}};
 
 endmodule

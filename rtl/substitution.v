@@ -6,7 +6,7 @@
 // carries the lag-2 words, the tail of the lag-0 row and finally a constant that adds y (or
 // z) from the file, and bus 1 carries the lag-1 words and the head of the lag-0 row. The
 // term on the previous element's result comes last, so elements follow back to back unless
-// the 9-cycle result loop is longer.
+// the 10-cycle result loop is longer.
 module substitution #(
     parameter LANES = 4
 ) (
@@ -193,7 +193,7 @@ module substitution #(
     // With lag-2 terms, bus 0 takes the last half of the lag-0 row (or its only term) and
     // bus 1 the rest, and without them bus 0 takes the whole row. The last lag-0 term reads
     // the previous result and sits one cycle before the init term, so an element with lag-0
-    // terms lasts at least 10 cycles and any other at least 9.
+    // terms lasts at least 11 cycles and any other at least 10.
 
     reg  [3:0] plan_split;
     reg  [4:0] plan_lag2_end;
@@ -203,7 +203,7 @@ module substitution #(
     wire [2:0] half = plan_lag0 == 4'd1 ? 3'd1 : plan_lag0[3:1];
     wire [3:0] rest = plan_lag0 - {1'b0, half};
     wire [4:0] span = next_has_lag2 ? cfg_k + {2'd0, half} : (next_has_lag1 ? cfg_k - 5'd1 : {1'b0, plan_lag0});
-    wire [4:0] least = plan_lag0 == 4'd0 ? 5'd8 : 5'd9;
+    wire [4:0] least = plan_lag0 == 4'd0 ? 5'd9 : 5'd10;
 
     always @(posedge clk) begin
         if (next_has_lag2) begin
@@ -502,7 +502,7 @@ module substitution #(
     // y (forward) or z (backward) of both fields is read in cycles 1 and 2 of the element's
     // operations and lands in the init word of lanes 0 and 1 by cycle 6. Backward rows 10
     // to 8 skip this, because those z rows are still in the files from the forward pass.
-    // Results come in cycle 7 of the next element and are written in cycles 8 and 9.
+    // Results come in cycle 8 of the next element and are written in cycles 9 and 10.
 
     wire       result0 = busy & res0_valid;
     wire       result1 = busy & res1_valid;

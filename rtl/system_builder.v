@@ -131,7 +131,7 @@ module system_builder #(
     localparam [4:0] LANE_COUNT = LANES;
 
     // Covers the item pipeline, the lane latency and the slowest result burst.
-    localparam [5:0] DRAIN_CYCLES = 6'd16 + 6'd3 * LANE_COUNT;
+    localparam [5:0] DRAIN_CYCLES = 6'd17 + 6'd3 * LANE_COUNT;
 
     // Helpers
 

@@ -41,13 +41,13 @@ left 97 scan data inputs untimed. The outline is fixed at its freeze value:
 The requirements' 37,000 cells was an estimate made before the lanes were
 sized. The design takes about 125,000 cells at four lanes: the cycle budget needs
 a 48-word operand file in every lane, and the four lanes' operand files and
-multipliers alone take about 64,000 cells. Three lanes miss the slot (56,123
+multipliers alone take about 64,000 cells. Three lanes miss the slot (56,213
 cycles in the reference model's schedule, over the 54,000 of a slot). The
 sign-off ceiling is 250,000 cells.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| slot cycles, 16 codes, W = 32, one pass, 4 lanes | 40,000 | 37,523 | bench `+test=workload` (r04), `+test=latency` (r08) |
+| slot cycles, 16 codes, W = 32, one pass, 4 lanes | 40,000 | 37,709 (workload), 37,710 (latency) | bench `+test=workload`, `+test=latency` |
 | bench, design, lock (sign-off) | pass | PASS: 15 runs and the extra `latency` run | sign-off bench group, RTL of r08 |
 | mutants (sign-off) | 70% of control | 28 of 30, 14 of 20 in control logic | sign-off mutants, RTL of r08 |
 | line and branch coverage | 90% | 99.24% lines, 98.53% branches | sign-off coverage, RTL of r08 |
@@ -78,7 +78,7 @@ sign-off ceiling is 250,000 cells.
 | full sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 21 passed, lvs failed, 7 open | `signoff run` with `--record` (r07) |
 | power, IR drop | 8 mW a macro; 3% | 183.4 mW (91.5 mW macros); 0.36% | sign-off (r07) |
 
-The `latency` run holds the throughput slot to the 37,523 cycles recorded for
+The `latency` run holds the throughput slot to the 37,710 cycles recorded for
 this RTL. It is an extra bench in the sign-off configuration, since the bench
 already has the twelve runs that `design.json` may list, so it counts for
 coverage and mutants but not at a release.
