@@ -53,6 +53,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -global -left 1 -right 1
 global_placement -density 0.45
 set_placement_padding -global -left 0 -right 0
+
+# The macros launch dout0 on the falling edge, so their read registers have half
+# a cycle and go beside the pins. The placer would draw them to their loads.
+source flow/sram_reads.tcl
+puts "place: [place_sram_read_registers] SRAM read registers beside their pins"
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_macros

@@ -802,12 +802,18 @@ module factorizer #(
     );
 
     // pivot_x holds until the next diagonal, so the root waits at age 7 for its write
+    // The clamp flag is registered twice: the compare sits by the lanes and the
+    // sequencer's status register on the west side, too far apart for one cycle.
+    reg pivot_low_seen;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pivot_age <= 3'd0;
+            pivot_low_seen <= 1'b0;
             pivot_clamp <= 1'b0;
         end else begin
-            pivot_clamp <= (raw0 || raw1) && pivot_low;
+            pivot_low_seen <= (raw0 || raw1) && pivot_low;
+            pivot_clamp <= pivot_low_seen;
             if (raw0 || raw1) begin
                 pivot_age <= 3'd1;
             end else if (write_diag_go) begin
