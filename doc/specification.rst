@@ -365,7 +365,8 @@ assertion and release inside the block falls on a ``core_clk`` edge.
 
 * ``core_rst_n`` alone clears the datapath, the sequencer, the streams and the
   tail-valid flag. The register file keeps its contents and ``cfg_clk`` keeps
-  running.
+  running. It also clears each phase unit's lane commands and file writes, which
+  meet in the OR at the lane array, whether or not the unit's clock gate is open.
 * ``cfg_rst_n`` alone returns the registers to their defaults and clears the AXI
   slave. It does not stop ``cfg_clk_out``, so a master with a synchronous reset
   sees clock edges while it is reset with the block. A slot in progress keeps its

@@ -9,7 +9,10 @@ OUT=${BENCH_OUT:-build/bench}
 JOBS=${BENCH_JOBS:-4}
 mkdir -p $OUT
 
-verilator --binary --timing -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps -j $JOBS \
+# --x-initial-edge gives a synchronized reset that starts low a falling edge at
+# time zero, so that it clears as the level-sensitive clear does in silicon.
+# Without it a random start leaves registers behind a closed clock gate uncleared.
+verilator --binary --timing --x-initial-edge -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps -j $JOBS \
   -I$CELLS $CELLS/primitives.v $CELLS/sky130_fd_sc_hd.v \
   $SRAM/sky130_sram_2kbyte_1rw1r_32x512_8.v $SRAM/sky130_sram_1kbyte_1rw1r_32x256_8.v \
   rtl/*.v tb/*.sv --top-module jd_tb --Mdir $OUT/obj -o jd_tb > $OUT/build.log 2>&1
