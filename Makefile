@@ -31,7 +31,7 @@ include scripts/checks.mk
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff-early
 
-ci: model-test signoff-bench place early check-floorplan
+ci: model-test bench signoff-bench place early check-floorplan
 
 # The whole level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks; each runs even when one before it fails.

@@ -72,6 +72,10 @@ reason = "configuration reset, released through its two-flop synchronizer on cor
 
 # design.json holds the twelve runs that a bench may have; further runs of the
 # same bench go here. They count for coverage and mutants, not at a release.
+# The random_start runs are not here: they need Verilator's --x-initial-edge,
+# so that a reset synchronizer that starts low still clears the registers behind
+# a closed clock gate as the level-sensitive clear does in silicon, and the
+# bench build of sign-off has no such option. make bench runs them in CI.
 [[extra_bench]]
 top = "jd_tb"
 files = ["tb/jd_tb.sv"]
@@ -80,7 +84,4 @@ plusargs = [
     "+test=crossing_reset",
     "+test=port_reset",
     "+test=pair_stall",
-    "+test=random_start +first=core +verilator+rand+reset+2 +verilator+seed+1",
-    "+test=random_start +first=cfg +verilator+rand+reset+2 +verilator+seed+2",
-    "+test=random_start +first=both +verilator+rand+reset+2 +verilator+seed+3",
 ]
