@@ -111,6 +111,16 @@ run would have ended after the session, and a sign-off run takes another 50
 minutes, so r08 has no routed database, GDS or sign-off figures, and every
 routed figure in the README is still r07's.
 
+The next session rebuilt r08 from commit ``d80d52c`` on a new machine, with the
+same results through global routing (placed -3.186 ns, tree -2.469 ns, hold
+-2.212 ns, global route -2.502 ns and 395 edges), and started the router on 12
+threads with 16 passes. The passes gave the same counts (231,427, 152,109,
+142,226, 52,561) but took 16 to 19 minutes each beside the placement trials of
+``runs/r09_placement_density.rst``. Sixteen passes would have ended after about
+01:00, too late for sign-off, so the run was stopped in its fifth pass and the
+machine given to the r09 trial, whose placement has no overflow before the
+tree.
+
 Not run
 =======
 

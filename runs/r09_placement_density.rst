@@ -1,0 +1,85 @@
+=========================================
+r09: placement density and the lane inputs
+=========================================
+
+r08 placed the 126,667 cells at a target density of 0.30, which spreads the
+logic over the whole band. Each lane then spans about 1.5 mm, the four lanes
+lie up to 3 mm apart, and the worst placed paths (-3.19 ns at ss) were the lane
+broadcast from ``u_substitution`` and ``u_builder`` through the lane array's
+source multiplexer into each lane's 48-word read multiplexer and operand
+register (``lc_neg`` and ``lc_addr0`` into ``mcand1``)::
+
+   1.15    1.15 ^ u_substitution/lc_neg$_DFF_PN0_/Q (sky130_fd_sc_hd__sdfrtp_1)
+   0.80    4.58 ^ u_lanes/_47628_/X (sky130_fd_sc_hd__mux2_8)
+   0.79    6.84 ^ u_lanes/g_lane[2].u_lane/_14683_/X (sky130_fd_sc_hd__clkbuf_1)
+   0.96   10.70 v u_lanes/g_lane[2].u_lane/_16608_/Y (sky130_fd_sc_hd__nand3_1)
+   0.33   14.96 ^ wire712/X (sky130_fd_sc_hd__buf_6)
+          -3.19   slack (VIOLATED)
+
+Two changes follow from this report, and both were judged at placement and
+global route before any routing.
+
+Target density
+==============
+
+The r08 netlist and floorplan were placed again with only the target density
+changed, in scratch copies of ``flow/place.tcl`` and ``flow/place_repair.tcl``
+on three threads (the scan chains were not stitched, so ``SCD`` pins are
+untimed in these rows). Global routing used the flow's layer adjustments and
+macro obstructions without the tree, so its figures are for the placed logic
+alone.
+
+=======  ==============  ===========  ========  ==========  ===========  ============
+density  setup WNS (ss)  setup TNS    hold      area, mm2   GRT overflow  GRT wire, m
+=======  ==============  ===========  ========  ==========  ===========  ============
+0.30     -3.186 ns       -329.4 ns    +0.257    3.762       16            12.68
+0.38     -2.206 ns       -195.9 ns    +0.430    3.686       -             -
+0.45     -2.099 ns       -150.3 ns    +0.355    3.664       0             9.02
+0.52     -2.149 ns       -141.6 ns    -         3.647       -             -
+=======  ==============  ===========  ========  ==========  ===========  ============
+
+The 0.30 row is the flow's own r08 placement. The r04 record gave 43,665 edges of
+overflow at 0.45, but that netlist had larger lane read multiplexers and no
+padding while the placer spreads the cells. On this netlist a denser placement
+is shorter in wire (29% less) and no harder to route. 0.45 and 0.52 differ
+little, so the flow now uses 0.45.
+
+On the full r08 database after the tree and hold repair, global routing with
+the same plain settings gave 717 edges of overflow on 13.82 m of wire, against
+395 with the flow's resistance-aware layer assignment. The tree, its clones and
+the repair buffers add about 1.1 m of wire to the placed 12.7 m.
+
+Lane input register
+===================
+
+Density alone leaves the lane broadcast at -2.1 ns, because the broadcast and
+the 48:1 read multiplexer still share one cycle. Each lane now takes its
+operation, its operand-file write and its local-register write through a
+register of its own inside the lane array (commit ``11e8c16``), so the
+broadcast has a cycle to itself. The lanes behave as before one cycle later.
+The units that count on the lane latency move with it, every bench run stays
+bit-exact, and the slot grows from 37,523 to 37,710 cycles (goal 40,000).
+Synthesis grows from 126,667 to 128,036 cells.
+
+The r09 pass
+============
+
+r09 runs both changes (commit ``83faa7f``) with the rest of the flow unchanged.
+At ss on placement parasitics:
+
+===================  ==============  ===========  ========
+stage                setup WNS       setup TNS    hold
+===================  ==============  ===========  ========
+placed (r08)         -3.186 ns       -329.4 ns    +0.257
+placed (r09)         -4.501 ns       -29.3 ns     +0.400
+after hold (r08)     -2.212 ns       -963.6 ns    +0.137
+after hold (r09)     -3.103 ns       -3.1 ns      +0.118
+===================  ==============  ===========  ========
+
+The lane paths are gone. What is left is nearly one endpoint: the factorizer's
+``pivot_clamp`` flag, which starts at a lane capture register and crosses the
+band twice, once from the lanes to the pivot compare and once from the compare
+to the flop, which the placer draws towards the sequencer's status register on
+the west side. Next are the sample bank's read registers (``u_samp_bank0``), up
+to 22 buffers from the macro's ``dout0`` pins, with only the half cycle after the
+falling edge.

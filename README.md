@@ -13,17 +13,22 @@ floorplan are in `doc/specification.rst`; ports and registers are in
 ## Status
 
 The design is **not signed off**. The last pass signed off in full is r07
-(SIGNOFF FAIL, 21 checks passed). The third pass, r08, takes the RTL without the
-lanes' unused third local register, the outline frozen at RTL freeze, a clock
-tree built by script to the specification, and wire RC fitted on r07's
-extraction. It ran through the clock tree, hold repair and global routing; its
-detailed routing did not end within the session, so r08 has no GDS and no
-sign-off run. At the tree stage its registers' clock arrivals lie between 3.02
-and 4.21 ns at ss (r07: 3.29 to 6.49 ns extracted). Timing is not closed: on the
-calibrated estimate setup misses by 2.2 to 2.5 ns at ss, mainly on the paths
-from the substitution loop into the lanes, which the placer spreads over the
-whole band. The results are below, in `runs/r08_closure_pass.rst` and in
-`signoff/pending`. `LANES` is 4.
+(SIGNOFF FAIL, 21 checks passed), and every routed figure below is r07's. The
+third pass, r08, with the scripted clock tree and wire RC fitted on r07's
+extraction, reached global routing in two sessions, and its detailed routing
+ended in neither (`runs/r08_closure_pass.rst`). Its setup miss at ss (-2.2 to
+-2.5 ns) came from the lane broadcast, which the placer spread over the whole
+band.
+
+The r09 and r10 trials, judged at placement, the tree and global routing,
+brought four changes that HEAD now holds (`runs/r09_placement_density.rst`):
+a register on every lane input, so that the lanes run one cycle later and the
+slot takes 37,710 cycles; the pivot clamp flag registered twice; the SRAM read
+registers placed beside the macros' `dout0` pins; and a denser placement. After
+the tree and hold repair the r10 trial reads -0.781 ns at ss on one endpoint
+(TNS -0.78 ns), against -2.212 ns and TNS -964 ns for r08. Its global routing
+still overflows, over the macros east of the centre gap, so HEAD has not been
+routed. The open items are in `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
 After it, an RTL change needs a reason from a report, a review or a failing test,
@@ -31,7 +36,11 @@ given in its commit message. Three such changes followed: `4d8a758` keeps the
 state registers' encodings and `63a06cd` removes duplicate registers and packed
 register arrays (both for the sign-off `rtl` check), and `905fe9b` removes the
 third local register of each lane, which no unit used and whose tied clock gate
-left 97 scan data inputs untimed. The outline is fixed at its freeze value:
+left 97 scan data inputs untimed. Two more come from the r08 and r09 placed
+timing reports: `11e8c16` registers every lane input inside the lane array
+(the lane broadcast missed by 3.19 ns at placement), and `4ce0171` registers the
+pivot clamp flag twice (it crossed the band twice and missed by 3.10 ns after
+the tree). The outline is fixed at its freeze value:
 
 | | width x height | area |
 |---|---|---|
@@ -48,11 +57,12 @@ sign-off ceiling is 250,000 cells.
 | target | limit | measured | run |
 |---|---|---|---|
 | slot cycles, 16 codes, W = 32, one pass, 4 lanes | 40,000 | 37,709 (workload), 37,710 (latency) | bench `+test=workload`, `+test=latency` |
-| bench, design, lock (sign-off) | pass | PASS: 15 runs and the extra `latency` run | sign-off bench group, RTL of r08 |
-| mutants (sign-off) | 70% of control | 28 of 30, 14 of 20 in control logic | sign-off mutants, RTL of r08 |
-| line and branch coverage | 90% | 99.24% lines, 98.53% branches | sign-off coverage, RTL of r08 |
+| bench, design, lock (sign-off) | pass | PASS: 15 runs, and the extra runs `latency`, `crossing_reset`, `port_reset` and `pair_stall` | sign-off bench group, RTL of HEAD |
+| own bench, with the random-start runs (`--x-initial-edge`) | pass | 19 of 19 PASS; random start with seeds 1 to 40 for each reset PASS | `make bench`, RTL of HEAD |
+| mutants (sign-off) | 70% of control | 28 of 30, 14 of 20 in control logic (13 of 20, 65%, by the design's own bench alone, which is what counts at a release) | sign-off mutants, RTL of HEAD |
+| line and branch coverage | 90% | 99.25% lines, 98.54% branches | sign-off coverage, RTL of HEAD |
 | soft-symbol error against exact MMSE | -20 dB | -26.3 dB (workload); -9.3 dB (echo), -9.6 dB (strong late echo), -14.7 dB (16 codes on separate channels), open | `model/accuracy.py`; remedies in `runs/r08_steady_state.rst` |
-| cells | ceiling 250,000 | 126,667 (121,617 logic, 15,509 flops) | synthesis (r08) |
+| cells | ceiling 250,000 | 128,037 (122,971 logic, 16,044 flops, 311 clock gates) | synthesis of HEAD's RTL (r10) |
 | outline | frozen at RTL freeze | die 4,666.24 x 1,564.00 um, core 4,646.00 x 1,534.08 um | floorplan and scan check, 38 of 38 (r08) |
 | clock arrival spread at the tree stage, placement parasitics, ss | 0.7 ns skew, 4.0 ns insertion | registers 3.02 to 4.21 ns (98% within 3.21 to 4.00 ns), open | `flow/cts.tcl` (r08) |
 | setup / hold after the tree and hold repair, placement parasitics | 0 | ss -2.212 ns (TNS -964 ns) / +0.137 ns; ff hold +0.051 ns, open | r08 |
@@ -110,7 +120,9 @@ counts as signed off.
 
     make ci
 
-This runs the model's self-checks, `signoff run signoff/joint_detector.toml --only
+This runs the model's self-checks, the own bench runner (`make bench`, all 19 runs,
+with the random-start runs that the sign-off bench build cannot simulate
+faithfully, since they need Verilator's `--x-initial-edge`), `signoff run signoff/joint_detector.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement (which fails on an
 unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and the
@@ -124,7 +136,7 @@ clone.
 | `make signoff` | the level from a clean checkout to GDS and the hand-off views, then `signoff run` into `build/signoff-full` and the project's own checks (clock reports, floorplan and scan check, scan shift, scan capture, four-state reset check); each runs even when one before it fails |
 | `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route finish gds` |
 | `make eco` | timing and electrical repair on the routed database with incremental routing and an antenna round, then extraction and its report; not in the chain to GDS, since it has not yet run to its end |
-| `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff (one session a corner), netlist and SDC in `build/handoff` |
+| `make handoff` | GDS, abstract LEF with met1 to met4 blocked, Liberty (derated) and SPEF at ss, tt and ff (one session a corner), netlists with and without supply pins, and the SDC of each mode in `build/handoff`; not yet run on a routed database of HEAD |
 | `make clock-report` | insertion delay and skew over every sink at ss and tt, and the trunk's wiring by layer and width |
 | `make scan-check` | scan shift simulation of the gate netlist through all eight chains |
 | `make scan-capture` | scan capture simulation of the routed netlist against the synthesized one, and of a copy with one gate enable tied low, which must fail |
