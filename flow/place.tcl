@@ -44,14 +44,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Plain global placement: the timing-driven one did not finish in an hour at
 # 120,000 cells, so timing is repaired in the next stage instead. The cells take
-# under a fifth of the free core. At 0.30 they spread over the whole band, and
-# the lane broadcast and the lanes' own nets crossed it: on the r08 netlist the
-# placed worst slack was -3.19 ns and global routing before the tree had 16
-# edges of overflow on 12.7 m of wire. At 0.45, with a site of padding on each
-# side of every cell while the placer spreads them, the same netlist gave
-# -2.10 ns and no overflow on 9.0 m (runs/r09_placement_density.rst).
+# under a fifth of the free core. At 0.30 they spread over the whole band and
+# the lane buses crossed it. With a site of padding on each side of every cell
+# while the placer spreads them, 0.38 gave the best placed slack of 0.30, 0.38
+# and 0.45 and the least global-route overflow after the tree
+# (runs/r09_placement_density.rst).
 set_placement_padding -global -left 1 -right 1
-global_placement -density 0.45
+global_placement -density 0.38
 set_placement_padding -global -left 0 -right 0
 
 # The macros launch dout0 on the falling edge, so their read registers have half

@@ -41,8 +41,8 @@ density  setup WNS (ss)  setup TNS    hold      area, mm2   GRT overflow  GRT wi
 The 0.30 row is the flow's own r08 placement. The r04 record gave 43,665 edges of
 overflow at 0.45, but that netlist had larger lane read multiplexers and no
 padding while the placer spreads the cells. On this netlist a denser placement
-is shorter in wire (29% less) and no harder to route. 0.45 and 0.52 differ
-little, so the flow now uses 0.45.
+is shorter in wire (29% less) and no harder to route before the tree. 0.45 and
+0.52 differ little, and r09 took 0.45. The r10 trials below settle on 0.38.
 
 On the full r08 database after the tree and hold repair, global routing with
 the same plain settings gave 717 edges of overflow on 13.82 m of wire, against
@@ -83,3 +83,38 @@ to the flop, which the placer draws towards the sequencer's status register on
 the west side. Next are the sample bank's read registers (``u_samp_bank0``), up
 to 22 buffers from the macro's ``dout0`` pins, with only the half cycle after the
 falling edge.
+
+r09's global routing (ss, after the tree) overflowed by 6,056 edges (3,033 on
+met1), with setup at -5.611 ns on the router's parasitics. Of the overflow,
+4,190 edges lie over the two macros east of the centre gap (``u_ccr_bank1`` and
+``u_chol_bank2``), on edges of no capacity, mostly on the nets of repair
+buffers. r08 had 76 edges there. Why the router crosses those two macros, and
+not the others, is not found yet.
+
+The r10 trials
+==============
+
+Two more changes follow from r09's report. ``pivot_clamp`` is registered twice
+in the factorizer (commit ``4ce0171``), so that the compare by the lanes and the
+status register on the west side each get a cycle, and the place stage puts
+each macro's 32 read registers beside its ``dout0`` pins before legalisation
+(``flow/sram_reads.tcl``), which the specification already asks for. Both ran
+at three densities, each to global routing (the 0.38 and 0.30 trials on five
+threads, the 0.45 trial on eight). Setup and hold are at ss on placement
+parasitics with the fitted RC, and the overflow is after the tree.
+
+=======  =================  ==================  ==================  =========
+density  placed WNS (TNS)   after the tree      after hold repair   overflow
+=======  =================  ==================  ==================  =========
+0.30     -2.786 (-13.3) ns  -2.068 ns           -0.913 / +0.052 ns  3,448
+0.38     -1.334 (-1.7) ns   -0.331 ns           +0.057 / +0.098 ns  1,684
+0.45     -1.568 (-8.0) ns   -1.086 ns           -0.781 / +0.108 ns  -
+=======  =================  ==================  ==================  =========
+
+At 0.38 setup and hold are met after hold repair. At 0.30 the lane capture
+register into the pivot compare still misses, and at 0.45 the sample-port ready
+(``samp_valid`` into ``u_front_end/samp_ready``) misses. The flow now uses 0.38.
+Its overflow, 674 edges over the macros and 1,009 elsewhere, is four times
+r08's, so the next pass must first find why the router crosses the macros east
+of the centre gap. The tree's spread is 2.91 to 4.17 ns at 0.38 (skew 1.26 ns),
+not yet inside the 0.7 ns limit.
