@@ -1,6 +1,6 @@
-=========================================
+==========================================
 r09: placement density and the lane inputs
-=========================================
+==========================================
 
 r08 placed the 126,667 cells at a target density of 0.30, which spreads the
 logic over the whole band. Each lane then spans about 1.5 mm, the four lanes
@@ -29,14 +29,14 @@ untimed in these rows). Global routing used the flow's layer adjustments and
 macro obstructions without the tree, so its figures are for the placed logic
 alone.
 
-=======  ==============  ===========  ========  ==========  ===========  ============
+=======  ==============  ===========  ========  ==========  ============  ============
 density  setup WNS (ss)  setup TNS    hold      area, mm2   GRT overflow  GRT wire, m
-=======  ==============  ===========  ========  ==========  ===========  ============
+=======  ==============  ===========  ========  ==========  ============  ============
 0.30     -3.186 ns       -329.4 ns    +0.257    3.762       16            12.68
 0.38     -2.206 ns       -195.9 ns    +0.430    3.686       -             -
 0.45     -2.099 ns       -150.3 ns    +0.355    3.664       0             9.02
 0.52     -2.149 ns       -141.6 ns    -         3.647       -             -
-=======  ==============  ===========  ========  ==========  ===========  ============
+=======  ==============  ===========  ========  ==========  ============  ============
 
 The 0.30 row is the flow's own r08 placement. The r04 record gave 43,665 edges of
 overflow at 0.45, but that netlist had larger lane read multiplexers and no

@@ -29,6 +29,14 @@ r08  scripted tree, repaired     clock tree     -2.469  -2,163    -0.338   -    
 r08  hold repaired               hold (ss)      -2.212  -963.6    +0.137   -         -       831,834
 r08  GRT 0.4 / 0.3 on met1/met2  global route   -       -         -        14,129    -       831,834
 r08  GRT 0.3 / 0.25              global route   -2.502  -2,588    -0.893   395       -       831,834
+r08  rebuilt, 4 router passes    routing        -       -         -        395       52,561  831,834
+r09  lane input reg., 0.45       legalized      -4.501  -29.3     +0.400   -         -       847,604
+r09  hold repaired               hold (ss)      -3.103  -3.1      +0.118   -         -       847,604
+r09  global route                global route   -5.611  -138.8    -0.943   6,056     -       847,604
+r10  pivot, SRAM reads, 0.30     hold (ss)      -0.913  -0.9      +0.052   3,448     -       847,629
+r10  the same at 0.38            legalized      -1.334  -1.7      +0.310   -         -       847,629
+r10  the same at 0.38            hold (ss)      +0.057  0         +0.098   1,684     -       847,629
+r10  the same at 0.45            hold (ss)      -0.781  -0.8      +0.108   -         -       847,629
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -46,3 +54,8 @@ From r08 on, placement and tree rows use wire RC fitted on r07's extraction
 (``runs/r08_rc_correlation.rst``), which reads about 3 ns worse than the
 platform's values did on the same kind of database. r08's detailed routing did
 not end within its session (``runs/r08_closure_pass.rst``).
+
+r09 and r10 are trials to global routing on the RTL with the lane input
+register (``runs/r09_placement_density.rst``). The r10 hold rows give the
+overflow of their global routing after the tree. r10 at 0.38 is HEAD's flow,
+run on five threads.
