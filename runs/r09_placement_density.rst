@@ -108,7 +108,7 @@ density  placed WNS (TNS)   after the tree      after hold repair   overflow
 =======  =================  ==================  ==================  =========
 0.30     -2.786 (-13.3) ns  -2.068 ns           -0.913 / +0.052 ns  3,448
 0.38     -1.334 (-1.7) ns   -0.331 ns           +0.057 / +0.098 ns  1,684
-0.45     -1.568 (-8.0) ns   -1.086 ns           -0.781 / +0.108 ns  -
+0.45     -1.568 (-8.0) ns   -1.086 ns           -0.781 / +0.108 ns  14,631
 =======  =================  ==================  ==================  =========
 
 At 0.38 setup and hold are met after hold repair. At 0.30 the lane capture
