@@ -115,6 +115,14 @@ At 0.38 setup and hold are met after hold repair. At 0.30 the lane capture
 register into the pivot compare still misses, and at 0.45 the sample-port ready
 (``samp_valid`` into ``u_front_end/samp_ready``) misses. The flow now uses 0.38.
 Its overflow, 674 edges over the macros and 1,009 elsewhere, is four times
-r08's, so the next pass must first find why the router crosses the macros east
-of the centre gap. The tree's spread is 2.91 to 4.17 ns at 0.38 (skew 1.26 ns),
+r08's. The nets that cross ``u_ccr_bank1`` on edges of no capacity join the
+north centre gap (the front end, and the clock feeders ``clkfeed_4_35`` to
+``clkfeed_4_38`` at y = 1,124 to 1,352 um) to the band just south of the macro
+(y = 1,029 to 1,116 um, the macro's edge being at 1,136.58 um), for example
+``net10568`` from (2,383, 1,091) to (2,774, 1,084). Their straight path runs
+along the macro's edge, and the router leaves that strip, which is full, for
+the macro above it. So the strips along the macros beside the centre gaps,
+where the front end, the symbol output and the lanes meet, are the first thing
+for the next pass to relieve, for example by a partial placement blockage or a
+wider halo there. The tree's spread is 2.91 to 4.17 ns at 0.38 (skew 1.26 ns),
 not yet inside the 0.7 ns limit.
