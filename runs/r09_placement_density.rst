@@ -126,3 +126,8 @@ where the front end, the symbol output and the lanes meet, are the first thing
 for the next pass to relieve, for example by a partial placement blockage or a
 wider halo there. The tree's spread is 2.91 to 4.17 ns at 0.38 (skew 1.26 ns),
 not yet inside the 0.7 ns limit.
+
+.. figure:: r10_placement.png
+
+   The r10 trial at density 0.38 after placement repair (macros outlined,
+   clock and stream pins in green), written by ``flow/place_repair.tcl``.
