@@ -36,6 +36,7 @@ r09  global route                global route   -5.611  -138.8    -0.943   6,056
 r10  pivot, SRAM reads, 0.30     hold (ss)      -0.913  -0.9      +0.052   3,448     -       847,629
 r10  the same at 0.38            legalized      -1.334  -1.7      +0.310   -         -       847,629
 r10  the same at 0.38            hold (ss)      +0.057  0         +0.098   1,684     -       847,629
+r10  the same at 0.38            global route   -0.678  -4.4      -0.790   1,684     -       847,629
 r10  the same at 0.45            hold (ss)      -0.781  -0.8      +0.108   14,631    -       847,629
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
