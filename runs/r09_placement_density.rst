@@ -113,9 +113,10 @@ density  placed WNS (TNS)   after the tree      after hold repair   overflow
 
 At 0.38 setup and hold are met after hold repair. On the global router's
 parasitics the 0.38 trial reads -0.678 ns (TNS -4.4 ns) and hold -0.790 ns
-(TNS -126 ns), against -2.502 ns and -0.893 ns for r08; the hold misses are
-again between neighbouring registers on leaf clock nets that the router holds
-to met3 and met4. At 0.30 the lane capture
+(TNS -126 ns), against -2.502 ns and -0.893 ns for r08. The setup misses are
+lane registers (``u_lanes/a3``, ``b3``) and the vector bank's address, and the
+hold misses are scan-shift and local-register paths in the lanes whose capture
+clocks arrive late on the router's parasitics (required 4.7 ns), as in r08. At 0.30 the lane capture
 register into the pivot compare still misses, and at 0.45 the sample-port ready
 (``samp_valid`` into ``u_front_end/samp_ready``) misses. The flow now uses 0.38.
 Its overflow, 674 edges over the macros and 1,009 elsewhere, is four times
