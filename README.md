@@ -114,7 +114,9 @@ The project needs the installed `signoff` command (sign-off checks), Verilator,
 Icarus Verilog, Yosys, OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`),
 KLayout, Python 3 with NumPy, and the sky130A kit with `sky130_fd_sc_hd` and
 `sky130_sram_macros` in `$PDK_ROOT`. Only a `signoff` verdict of SIGNOFF PASS
-counts as signed off.
+counts as signed off. The sign-off bench build takes no Verilator options, and
+the random-start runs need `--x-initial-edge`, so they run in `make bench`
+instead, which CI calls; `signoff/pending` lists this as a tool item.
 
 ## Test command
 
