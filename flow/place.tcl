@@ -49,6 +49,34 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # while the placer spreads them, 0.38 gave the best placed slack of 0.30, 0.38
 # and 0.45 and the least global-route overflow after the tree
 # (runs/r09_placement_density.rst).
+# Routing channels along the macro edges beside the centre gaps. The front end,
+# the symbol output and the lanes meet there, and with the strip full of cells the
+# router crossed the macros instead.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set channel_depth [expr {int(40.0 * $dbu)}]
+set channel_reach [expr {int(600.0 * $dbu)}]
+set channels 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    set x1 [expr {max([$box xMin], $centre_x - $channel_reach)}]
+    set x2 [expr {min([$box xMax], $centre_x + $channel_reach)}]
+    if {$x1 >= $x2} { continue }
+    if {[$box yMin] > [$core yMin] + $dbu} {
+        set y1 [expr {[$box yMin] - $channel_depth}]
+        set y2 [$box yMin]
+    } else {
+        set y1 [$box yMax]
+        set y2 [expr {[$box yMax] + $channel_depth}]
+    }
+    [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
+    incr channels
+}
+puts "place: $channels routing channels beside the centre gaps"
+
 set_placement_padding -global -left 1 -right 1
 global_placement -density 0.38
 set_placement_padding -global -left 0 -right 0

@@ -128,8 +128,32 @@ north centre gap (the front end, and the clock feeders ``clkfeed_4_35`` to
 along the macro's edge, and the router leaves that strip, which is full, for
 the macro above it. So the strips along the macros beside the centre gaps,
 where the front end, the symbol output and the lanes meet, are the first thing
-for the next pass to relieve, for example by a partial placement blockage or a
-wider halo there. The tree's spread is 2.91 to 4.17 ns at 0.38 (skew 1.26 ns),
+for the next pass to relieve.
+
+The r11 trial
+=============
+
+r11 keeps those strips free: before global placement, a soft blockage 40 um
+deep runs along the band-side edge of each macro, within 600 um of the core's
+centre line (four strips, ``flow/place.tcl``). It ran on six threads from the
+r10 setup at 0.38.
+
+=================================  ====================  ====================
+figure                             r10 at 0.38           r11
+=================================  ====================  ====================
+placed setup (TNS)                 -1.334 ns (-1.7 ns)   -0.868 ns (-3.0 ns)
+after hold repair, setup / hold    +0.057 / +0.098 ns    -0.653 / +0.131 ns
+tree spread at ss                  2.91 to 4.17 ns       2.98 to 4.16 ns
+global-route overflow              1,684                 1,102
+of it over macros                  674                   341
+=================================  ====================  ====================
+
+The strips take a third off the overflow and half off the part over the
+macros, so the flow keeps them. r11's one setup miss after hold repair is the
+sample port's ready (``samp_valid`` into ``u_front_end/samp_ready``, -0.653 ns),
+which also missed at 0.45. What overflow is left lies in the band east of the
+centre (x = 2,400 to 3,000 um), where the lanes are densest. r11's timing on
+global-route parasitics was not read before the session ended. The tree's spread is 2.91 to 4.17 ns at 0.38 (skew 1.26 ns),
 not yet inside the 0.7 ns limit.
 
 .. figure:: r10_placement.png

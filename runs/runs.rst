@@ -37,6 +37,7 @@ r10  pivot, SRAM reads, 0.30     hold (ss)      -0.913  -0.9      +0.052   3,448
 r10  the same at 0.38            legalized      -1.334  -1.7      +0.310   -         -       847,629
 r10  the same at 0.38            hold (ss)      +0.057  0         +0.098   1,684     -       847,629
 r10  the same at 0.38            global route   -0.678  -4.4      -0.790   1,684     -       847,629
+r11  channels by the gaps        hold (ss)      -0.653  -0.7      +0.131   1,102     -       847,629
 r10  the same at 0.45            hold (ss)      -0.781  -0.8      +0.108   14,631    -       847,629
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
@@ -56,7 +57,7 @@ From r08 on, placement and tree rows use wire RC fitted on r07's extraction
 platform's values did on the same kind of database. r08's detailed routing did
 not end within its session (``runs/r08_closure_pass.rst``).
 
-r09 and r10 are trials to global routing on the RTL with the lane input
-register (``runs/r09_placement_density.rst``). The r10 hold rows give the
-overflow of their global routing after the tree. r10 at 0.38 is HEAD's flow,
-run on five threads.
+r09 to r11 are trials to global routing on the RTL with the lane input
+register (``runs/r09_placement_density.rst``). The r10 and r11 hold rows give
+the overflow of their global routing after the tree. r11 is HEAD's flow, run
+on six threads.

@@ -25,10 +25,13 @@ brought four changes that HEAD now holds (`runs/r09_placement_density.rst`):
 a register on every lane input, so that the lanes run one cycle later and the
 slot takes 37,710 cycles; the pivot clamp flag registered twice; the SRAM read
 registers placed beside the macros' `dout0` pins; and a target density of 0.38.
-After the tree and hold repair the r10 trial of HEAD meets setup (+0.057 ns) and
-hold (+0.098 ns) at ss on placement parasitics, against -2.212 ns and TNS
--964 ns for r08. Its global routing still overflows by 1,684 edges, much of it
-over the two macros east of the centre gap, so HEAD has not been routed. The open items are in `signoff/pending`. `LANES` is 4.
+After the tree and hold repair the r10 trial met setup (+0.057 ns) and hold
+(+0.098 ns) at ss on placement parasitics, against -2.212 ns and TNS -964 ns
+for r08, but its global routing overflowed by 1,684 edges, much of it over the
+two macros east of the centre gaps. HEAD's flow (the r11 trial) also keeps
+routing channels free along the macro edges beside the centre gaps, which
+brings the overflow to 1,102 edges, with one setup miss of -0.653 ns on the
+sample port's ready after hold repair. HEAD has not been routed. The open items are in `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
 After it, an RTL change needs a reason from a report, a review or a failing test,
@@ -65,9 +68,9 @@ sign-off ceiling is 250,000 cells.
 | cells | ceiling 250,000 | 128,037 (122,971 logic, 16,044 flops, 311 clock gates) | synthesis of HEAD's RTL (r10) |
 | outline | frozen at RTL freeze | die 4,666.24 x 1,564.00 um, core 4,646.00 x 1,534.08 um | floorplan and scan check, 38 of 38 (r08) |
 | clock arrival spread at the tree stage, placement parasitics, ss | 0.7 ns skew, 4.0 ns insertion | registers 3.02 to 4.21 ns (98% within 3.21 to 4.00 ns), open | `flow/cts.tcl` (r08) |
-| setup / hold after the tree and hold repair, placement parasitics | 0 | ss +0.057 ns / +0.098 ns (r08: -2.212 ns, TNS -964 ns / +0.137 ns) | r10 trial of HEAD, density 0.38 |
-| global route overflow | 0 | 1,684 edges, open (r08: 395, r07: 25) | r10 trial of HEAD |
-| setup / hold on global-route parasitics, ss | 0 | -0.678 ns (TNS -4.4 ns) / -0.790 ns, open (r08: -2.502 ns / -0.893 ns) | r10 trial of HEAD |
+| setup / hold after the tree and hold repair, placement parasitics | 0 | ss -0.653 ns (one endpoint) / +0.131 ns; r10: +0.057 / +0.098 ns; r08: -2.212 ns (TNS -964 ns) / +0.137 ns | r11 trial of HEAD |
+| global route overflow | 0 | 1,102 edges, open (r10: 1,684, r08: 395, r07: 25) | r11 trial of HEAD |
+| setup / hold on global-route parasitics, ss | 0 | -0.678 ns (TNS -4.4 ns) / -0.790 ns, open (r08: -2.502 ns / -0.893 ns) | r10 trial (r11 not read) |
 | clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | skew 3.205 ns at ss (2.000 at tt), insertion 6.490 ns at ss (3.893 at tt), open | `make clock-report` (r07) |
 | detailed route on met1 to met4 | clean | r08 not finished in the session (5,906 violations after 9 passes); r07: 3 met1 shorts in sign-off, open | r08, r07 |
 | antennas | clean | 12 nets, open | sign-off (r07) |
