@@ -146,14 +146,16 @@ after hold repair, setup / hold    +0.057 / +0.098 ns    -0.653 / +0.131 ns
 tree spread at ss                  2.91 to 4.17 ns       2.98 to 4.16 ns
 global-route overflow              1,684                 1,102
 of it over macros                  674                   341
+global route, setup / hold         -0.678 / -0.790 ns    -1.358 / -1.024 ns
+global route, setup / hold TNS     -4.4 / -126 ns        -19.2 / -206 ns
 =================================  ====================  ====================
 
 The strips take a third off the overflow and half off the part over the
-macros, so the flow keeps them. r11's one setup miss after hold repair is the
+macros, so the flow keeps them, but timing on the router's parasitics is worse
+than r10's, which the next pass must weigh against the shorter routing. r11's one setup miss after hold repair is the
 sample port's ready (``samp_valid`` into ``u_front_end/samp_ready``, -0.653 ns),
 which also missed at 0.45. What overflow is left lies in the band east of the
-centre (x = 2,400 to 3,000 um), where the lanes are densest. r11's timing on
-global-route parasitics was not read before the session ended. The tree's spread is 2.91 to 4.17 ns at 0.38 (skew 1.26 ns),
+centre (x = 2,400 to 3,000 um), where the lanes are densest. The tree's spread is 2.91 to 4.17 ns at 0.38 (skew 1.26 ns),
 not yet inside the 0.7 ns limit.
 
 .. figure:: r10_placement.png

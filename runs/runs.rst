@@ -38,6 +38,7 @@ r10  the same at 0.38            legalized      -1.334  -1.7      +0.310   -    
 r10  the same at 0.38            hold (ss)      +0.057  0         +0.098   1,684     -       847,629
 r10  the same at 0.38            global route   -0.678  -4.4      -0.790   1,684     -       847,629
 r11  channels by the gaps        hold (ss)      -0.653  -0.7      +0.131   1,102     -       847,629
+r11  channels by the gaps        global route   -1.358  -19.2     -1.024   1,102     -       847,629
 r10  the same at 0.45            hold (ss)      -0.781  -0.8      +0.108   14,631    -       847,629
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 

@@ -70,7 +70,7 @@ sign-off ceiling is 250,000 cells.
 | clock arrival spread at the tree stage, placement parasitics, ss | 0.7 ns skew, 4.0 ns insertion | registers 3.02 to 4.21 ns (98% within 3.21 to 4.00 ns), open | `flow/cts.tcl` (r08) |
 | setup / hold after the tree and hold repair, placement parasitics | 0 | ss -0.653 ns (one endpoint) / +0.131 ns; r10: +0.057 / +0.098 ns; r08: -2.212 ns (TNS -964 ns) / +0.137 ns | r11 trial of HEAD |
 | global route overflow | 0 | 1,102 edges, open (r10: 1,684, r08: 395, r07: 25) | r11 trial of HEAD |
-| setup / hold on global-route parasitics, ss | 0 | -0.678 ns (TNS -4.4 ns) / -0.790 ns, open (r08: -2.502 ns / -0.893 ns) | r10 trial (r11 not read) |
+| setup / hold on global-route parasitics, ss | 0 | -1.358 ns (TNS -19.2 ns) / -1.024 ns, open (r10: -0.678 / -0.790 ns; r08: -2.502 / -0.893 ns) | r11 trial of HEAD |
 | clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | skew 3.205 ns at ss (2.000 at tt), insertion 6.490 ns at ss (3.893 at tt), open | `make clock-report` (r07) |
 | detailed route on met1 to met4 | clean | r08 not finished in the session (5,906 violations after 9 passes); r07: 3 met1 shorts in sign-off, open | r08, r07 |
 | antennas | clean | 12 nets, open | sign-off (r07) |
