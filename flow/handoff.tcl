@@ -15,6 +15,7 @@ set ::clock_tree_built 1
 # scan mode: its SDC only
 if {$mode eq "scan"} {
     read_corner $corner
+    set ::grade_corner $corner
     read_sdc_strict constraints/scan.sdc
     write_sdc -no_timestamp $out/joint_detector_scan.sdc
     exit

@@ -1,15 +1,15 @@
 name,figure,value
-joint_detector,bench_slot_cycles,37523
-joint_detector,cell_area_um2,1.30627e+06
-joint_detector,core_area_um2,7.12381e+06
-joint_detector,die_area_um2,7.2944e+06
-joint_detector,excepted_endpoints,2264
+joint_detector,bench_slot_cycles,37709
+joint_detector,cell_area_um2,1.28154e+06
+joint_detector,core_area_um2,7.12734e+06
+joint_detector,die_area_um2,7.298e+06
+joint_detector,excepted_endpoints,2294
 joint_detector,exceptions,4
-joint_detector,hold_slack_ns,-1.00226
+joint_detector,hold_slack_ns,-0.033722
 joint_detector,max_delays_ns,10
 joint_detector,period_ns,12.5
-joint_detector,power_mw,183.415
-joint_detector,setup_slack_ns,-3.33032
-joint_detector,synth_cells,127735
-joint_detector,timed_endpoints,72721
-joint_detector,wire_length_um,1.06907e+07
+joint_detector,power_mw,164.008
+joint_detector,setup_slack_ns,-0.35923
+joint_detector,synth_cells,128037
+joint_detector,timed_endpoints,73833
+joint_detector,wire_length_um,8.68105e+06

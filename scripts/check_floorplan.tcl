@@ -331,14 +331,23 @@ verdict pins/cfg_clk_out [expr {$axi_low ne "" && $forwarded_y > $axi_low && $fo
 
 # routing layers
 set high_signal {}
+# a wire is read path by path, each shape with the layer that it ends on
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { lappend high_signal [$net getName]; break }
+    $paths begin $wire
+    set high 0
+    while {!$high && [$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set layer [$piece cget -layer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { set high 1; break }
+        }
     }
+    if {$high} { lappend high_signal [$net getName] }
 }
 verdict layers/signal [expr {![llength $high_signal]}] [expr {[llength $high_signal] ? "above $plan_top_layer: [lrange $high_signal 0 4]" : "no signal wire above $plan_top_layer"}]
 
@@ -392,8 +401,10 @@ proc synchronizer_stage {inst} {
     set iterm [$inst findITerm D]
     expr {$iterm ne "NULL" && [dict exists $first_stages [source_of [$iterm getNet]]]}
 }
+# Repair after stitching adds buffers to the enable tree: on the routed r16
+# database a flop's SCE is 13 buffers from scan_en (6 wire and 3 slew buffers).
 proc from_port {net port} {
-    for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
         set driver ""
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
