@@ -21,9 +21,52 @@ foreach inst [$block getInsts] {
 grt::set_congestion_iterations 5
 grt::set_allow_congestion 1
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 5
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+
+# A buffer at each port that switches (sign-off's electrical check): in r16, 91
+# ports met logic directly. buffer_ports leaves clock ports alone, so a port
+# that still meets logic afterwards gets its buffer by insert_buffer.
+proc is_buffer {master_name} {
+    regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$} $master_name
+}
+proc unbuffered_ports {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {__diode_} [$master getName]]} continue
+            if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && ![is_buffer [$master getName]]} {
+                lappend ports [$bterm getName]; break
+            }
+            if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![is_buffer [$master getName]]} {
+                lappend ports [$bterm getName]; break
+            }
+        }
+    }
+    return $ports
+}
+set before [unbuffered_ports]
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+# insert_buffer crashes without the new cell's and net's names (r17)
+set count 0
+foreach port [unbuffered_ports] {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set cell [expr {[$bterm getIoType] eq "OUTPUT" ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__buf_4"}]
+    insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] \
+        -buffer_name port_buffer_$count -net_name port_buffer_net_$count
+    puts "eco: $cell inserted at $port"
+    incr count
+}
+set after [unbuffered_ports]
+puts "eco: ports meeting logic directly: [llength $before] before, [llength $after] after"
+if {[llength $after]} { fail "ports still meet logic directly: $after" }
+
+# Sign-off reads the same maximum-RC extraction at ss, so the margins are small.
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+report_timing_summary "eco after repair, before routing" $report_dir/eco_timing.rpt
 
 # Only new and resized cells may move in legalisation.
 set changed {}
@@ -47,12 +90,18 @@ puts "eco: [llength $changed] cells added or resized"
 set micron [$block getDefUnits]
 set reach [expr {3 * $micron}]
 set bin [expr {20 * $micron}]
-set near {}
+# Each changed cell, grown by the reach, is listed in every bin that it covers;
+# a cell is then compared only with the changed cells of its own bins. (Comparing
+# every cell near a change with every changed cell took over 15 minutes for
+# 1,271 changed cells in r17.)
+set near [dict create]
 foreach inst $changed {
     set box [$inst getBBox]
-    for {set bx [expr {([$box xMin] - $reach - $bin) / $bin}]} {$bx <= ([$box xMax] + $reach) / $bin} {incr bx} {
-        for {set by [expr {([$box yMin] - $reach - $bin) / $bin}]} {$by <= ([$box yMax] + $reach) / $bin} {incr by} {
-            dict set near "$bx,$by" 1
+    set grown [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    for {set bx [expr {[lindex $grown 0] / $bin}]} {$bx <= [lindex $grown 2] / $bin} {incr bx} {
+        for {set by [expr {[lindex $grown 1] / $bin}]} {$by <= [lindex $grown 3] / $bin} {incr by} {
+            dict lappend near "$bx,$by" $grown
         }
     }
 }
@@ -60,15 +109,18 @@ set touched $changed
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {![dict exists $near "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]"]} continue
-    foreach other $changed {
-        set second [$other getBBox]
-        if {[$box xMin] <= [$second xMax] + $reach && [$second xMin] <= [$box xMax] + $reach &&
-            [$box yMin] <= [$second yMax] + $reach && [$second yMin] <= [$box yMax] + $reach} {
-            lappend touched $inst
-            break
+    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+    set hit 0
+    for {set bx [expr {$x0 / $bin}]} {!$hit && $bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {!$hit && $by <= $y1 / $bin} {incr by} {
+            if {![dict exists $near "$bx,$by"]} continue
+            foreach grown [dict get $near "$bx,$by"] {
+                lassign $grown gx0 gy0 gx1 gy1
+                if {$x0 <= $gx1 && $gx0 <= $x1 && $y0 <= $gy1 && $gy0 <= $y1} { set hit 1; break }
+            }
         }
     }
+    if {$hit} { lappend touched $inst }
 }
 set rerouted 0
 foreach inst $touched {
@@ -88,7 +140,7 @@ global_route -end_incremental -allow_congestion
 # The router stops at a pin that it finds no access point for (DRT-1231), also
 # on nets that the repair did not touch. That pin's net loses its wire too, and
 # the router runs again, at most three times.
-set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+set iterations [expr {[info exists ::env(ECO_ITERATIONS)] ? $::env(ECO_ITERATIONS) : 64}]
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {

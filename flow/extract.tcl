@@ -6,5 +6,8 @@ source flow/settings.tcl
 
 set stage $::env(EXTRACT_STAGE)
 read_db $result_dir/$stage.odb
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The kit's maximum-RC rules, which sign-off reads at ss: the platform's
+# rcx_patterns.rules are nominal, and the repair would then meet timing that
+# sign-off misses.
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 write_spef $result_dir/$stage.spef

@@ -35,9 +35,12 @@ FLOW_PYTHON_OPENROAD = openroad -python -no_init -exit
 STITCHED_ODB = $(FLOW_RESULTS)/5_2_stitch.odb
 ROUTE_THREADS ?= 8
 ROUTE_ITERATIONS ?= 64
+# the ECO's routing goes on from the routed database until it is clean, also
+# after a bounded first route
+ECO_ITERATIONS ?= 64
 AFTER_PLACE_TCL = $(STAGE_TCL) flow/timing.tcl $(SDC_FILES) $(GRADE_VIEWS)
 
-.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route eco finish gds flow check-floorplan handoff clock-report
+.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco finish gds flow check-floorplan handoff clock-report
 
 grade:
 	@$(RUN_STAGE) grade build/grade/grade.sdc scripts/grade_settings.py $(KIT_VIEWS) -- \
@@ -111,22 +114,30 @@ route: grt
 	    $(FLOW_RESULTS)/7_grt.odb flow/drt.tcl $(AFTER_PLACE_TCL) -- \
 	    openroad -no_init -threads $(ROUTE_THREADS) -exit flow/drt.tcl
 
-eco: route
-	@ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	    STAGE_SETTINGS="iterations=$(ROUTE_ITERATIONS)" $(RUN_STAGE) eco $(FLOW_RESULTS)/8_2_eco.odb \
-	    $(FLOW_RESULTS)/8_route.odb flow/eco.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+# maximum-RC extraction of the routed database, for the ECO's repair
+route-extract: route
+	@$(RUN_STAGE) route_extract $(FLOW_RESULTS)/8_route.spef \
+	    $(FLOW_RESULTS)/8_route.odb flow/extract.tcl $(STAGE_TCL) -- \
+	    env EXTRACT_STAGE=8_route $(OPENROAD_RUN) flow/extract.tcl
+
+eco: route-extract
+	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
+	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco $(FLOW_RESULTS)/8_2_eco.odb \
+	    $(FLOW_RESULTS)/8_route.odb $(FLOW_RESULTS)/8_route.spef flow/eco.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
 	    bash -c 'set -e; \
-	        EXTRACT_STAGE=8_route $(OPENROAD_RUN) flow/extract.tcl; \
 	        openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl; \
 	        EXTRACT_STAGE=8_2_eco $(OPENROAD_RUN) flow/extract.tcl; \
 	        $(OPENROAD_RUN) flow/eco_report.tcl'
 	@grep -sh "^eco" $(FLOW_BUILD)/reports/eco_timing.rpt | tail -2 || true
 
-# The ECO stage is out of the chain again: with the tree and the calibrated
-# repair, route alone took the time that r08 had (runs/r08_closure_pass.rst).
-finish: route
+# The ECO stage repairs on the routed database. Its detailed routing keeps the
+# routed nets' wires and routes only what changed and what is left in
+# violation: on r16's routed database, with a few nets' wires removed, the
+# router's first pass took 4 minutes on 4 threads, against 23 on 13 threads
+# from global routing (runs/r17_eco_pass.rst).
+finish: eco
 	@QT_QPA_PLATFORM=offscreen $(RUN_STAGE) finish $(FLOW_RESULTS)/final.def \
-	    $(FLOW_RESULTS)/8_route.odb flow/finish.tcl $(STAGE_TCL) -- $(OPENROAD_RUN) flow/finish.tcl
+	    $(FLOW_RESULTS)/8_2_eco.odb flow/finish.tcl $(STAGE_TCL) -- $(OPENROAD_RUN) flow/finish.tcl
 
 gds: finish
 	@$(RUN_STAGE) gds $(FLOW_RESULTS)/final.gds \

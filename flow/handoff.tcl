@@ -23,8 +23,11 @@ if {$mode eq "scan"} {
 
 load_timing $corner func
 
+# the kit's extraction rules of the corner: maximum RC at ss, nominal at tt and
+# minimum at ff, as sign-off reads them
+set rc_rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_rules.calibre
 write_spef $out/joint_detector_$corner.spef
 read_spef $out/joint_detector_$corner.spef
 

@@ -141,8 +141,8 @@ clone.
 | target | what it does |
 |---|---|
 | `make signoff` | the level from a clean checkout to GDS and the hand-off views, then `signoff run` into `build/signoff-full` and the project's own checks (clock reports, floorplan and scan check, scan shift, scan capture, four-state reset check); each runs even when one before it fails |
-| `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route finish gds` |
-| `make eco` | timing and electrical repair on the routed database with incremental routing and an antenna round, then extraction and its report; not in the chain to GDS, since it has not yet run to its end |
+| `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route eco finish gds` |
+| `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, and an antenna round; then extraction and its report. In the chain to GDS since r17 |
 | `make handoff` | GDS, abstract LEF with met1 to met4 blocked, Liberty (derated) and SPEF at ss, tt and ff (one session a corner), netlists with and without supply pins, and the SDC of each mode in `build/handoff`; not yet run on a routed database of HEAD |
 | `make clock-report` | insertion delay and skew over every sink at ss and tt, and the trunk's wiring by layer and width |
 | `make scan-check` | scan shift simulation of the gate netlist through all eight chains |
@@ -150,5 +150,9 @@ clone.
 | `make reset-xcheck` | four-state Icarus simulation: no control output unknown after each reset |
 | `make bench`, `make cases` | own quick bench runner; vectors from the model |
 
-Each flow stage reruns when the content of its inputs changes. Detailed routing
-takes `ROUTE_THREADS` and `ROUTE_ITERATIONS` (r08 used 14 and 20).
+Each flow stage reruns when the content of its inputs or its command changes.
+Detailed routing takes `ROUTE_THREADS` and `ROUTE_ITERATIONS` (default 8 and
+64); the ECO stage routes with `ROUTE_THREADS` and `ECO_ITERATIONS` (default
+64), so a bounded first route goes on there. r16 and r17 used
+`ROUTE_THREADS=13 ROUTE_ITERATIONS=4`; since the thread count is part of the
+route stage's command, later targets need the same settings to keep its result.
