@@ -50,6 +50,7 @@ r15  HEAD rebuilt, 8 threads     global route   -0.278  -0.3      -0.004   0    
 r15  64 passes, stopped          det. route 4   -       -         -        -         40,725  847,629
 r16  met1/met2 adj. 0.45/0.35    global route   -0.316  -0.3      +0.016   0         -       847,629
 r16  5 passes (0 to 4)           det. route 4   -       -         -        -         5,325   847,629
+r16  routed, extracted           sign-off       -0.359  -0.5      -0.031   0         5,325   847,629
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -82,3 +83,5 @@ two thirds of them met1 shorts (the DRC column there is the router's count).
 r16 is HEAD from commit ``efdbc8a``, with met1 and met2 adjusted by 0.45 and 0.35
 at global routing (``runs/r15_routed_pass.rst``); its detailed routing ran passes
 0 to 4 and went on to GDS and sign-off (``runs/r16_signoff_pass.rst``).
+Its sign-off row gives the router's count in the DRC column; the kit's DRC found
+1,443 markers in its routed metal.
