@@ -1,0 +1,72 @@
+==========================================================
+r17: repair and routing on the routed database (ECO stage)
+==========================================================
+
+r16 left a routed database with 5,325 router violations and, on sign-off's
+extraction, one setup miss on the sample port's ready (-0.359 ns), five hold
+misses on channel-estimate inputs (-0.031 ns), 2,829 pins over the slew limit
+at ss, 91 ports without a buffer and 345 antenna nets
+(``runs/r16_signoff_pass.rst``). Every one of these is a repair on the routed
+database, which the flow had as ``make eco`` but had never run, because a second
+detailed route was taken to cost as much as the first.
+
+Does a second detailed route start again?
+=========================================
+
+Trial on r16's routed database (not a flow stage): the wires of 25 nets removed
+(every 5,000th net), then ``detailed_route`` with the default 64 passes on four
+threads. Pin access and track assignment ran as in a full route (22 minutes on
+four threads), but the router kept the routed nets' wires: pass 0 ended with
+7,156 violations in 7 minutes, against 157,612 in 23 minutes on 13 threads from
+global routing.
+
+=====  ==========  =======
+pass   violations  minutes
+=====  ==========  =======
+0      7,156       7.0
+1      7,117       6.8
+2      7,117       3.8
+3      3,078       11.4
+4      2,116       6.6
+5      1,374       6.7
+6      858         5.1
+7      699         5.3
+=====  ==========  =======
+
+The trial was stopped after pass 7 to free its cores. So the ECO stage's
+routing costs pin access and the passes that the violations need, not a new
+route, and it can also go on from a route that was bounded to save time. The
+stage is now in the chain to GDS (``finish`` reads ``8_2_eco.odb``), and its
+routing has its own bound, ``ECO_ITERATIONS`` (default 64).
+
+What the ECO stage does
+=======================
+
+``make gds ROUTE_THREADS=13 ROUTE_ITERATIONS=4`` at commit ``ff8ab0b`` kept
+r16's route (its stamp) and ran the new stages on 11 cores:
+
+- ``route-extract``: the routed database extracted with the kit's maximum-RC
+  rules (``rules.openrcx.sky130A.max.calibre``), which sign-off reads at ss. On
+  it the ECO read setup -0.417 ns (TNS -0.697 ns) and hold -0.013 ns at ss,
+  against sign-off's -0.359 and -0.031 ns on r16.
+- A buffer at every port: ``buffer_ports`` inserted 75 input and 71 output
+  buffers (buf_4); it leaves inputs under case analysis alone, so ``test_mode``
+  got its buffer by ``insert_buffer``. 92 ports met logic directly before and
+  none after. ``insert_buffer`` crashes without ``-buffer_name`` and
+  ``-net_name`` (the first attempt stopped there).
+- ``repair_design`` with 5% slew and capacitance margins: 1,106 slew and one
+  capacitance violation found, 1,047 cells resized and 75 buffers inserted on
+  693 nets.
+- ``repair_timing -setup`` (margin 0.05 ns): 32 endpoints, left at -0.057 ns;
+  the rebuffering of the sample port's ready path failed
+  (``makeBufferedNet failed for driver u_front_end/wire3272/X``).
+  ``repair_timing -hold`` (margin 0.03 ns): one endpoint, one buffer.
+- After repair, before routing: setup -0.057 ns (TNS -0.057 ns) and hold
+  +0.041 ns at ss on the extraction, with estimates for the changed nets.
+- Legalisation with every unchanged cell locked: 1,271 cells added or resized.
+  The wires of 19,891 nets around 13,898 cells were removed (the changed cells
+  and their neighbours within 3 um, whose pin access the router would
+  otherwise reject). Finding the neighbours by comparing each cell near a
+  change with every changed cell had not ended after 15 minutes; binning the
+  changed cells made it a matter of seconds, and the run was restarted with
+  that.

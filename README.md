@@ -8,30 +8,28 @@ at ss, 1.60 V, 100 C with an aging derate. The design, its arithmetic and its
 floorplan are in `doc/specification.rst`; ports and registers are in
 `doc/interface.rst`.
 
-![Layout of the second full pass, r07](runs/second_full_pass.png)
+![Layout of r16, routed with five router passes](runs/r16_layout.png)
 
 ## Status
 
-The design is **not signed off**. The last pass signed off in full is r07
-(SIGNOFF FAIL, 21 checks passed), and every routed figure below is r07's. The
-third pass, r08, with the scripted clock tree and wire RC fitted on r07's
-extraction, reached global routing in two sessions, and its detailed routing
-ended in neither (`runs/r08_closure_pass.rst`). Its setup miss at ss (-2.2 to
--2.5 ns) came from the lane broadcast, which the placer spread over the whole
-band.
+The design is **not signed off**. The latest sign-off run is r16's (commit
+`efdbc8a`, `runs/r16_signoff_pass.rst`): SIGNOFF FAIL with 21 checks passed.
+r16 is HEAD's RTL with the macro rows at the core ends, no global-route
+overflow, and a detailed route bounded to five passes to leave time for
+sign-off, which left 5,325 router violations. On extracted parasitics it misses
+setup by 0.359 ns at ss on one port path (the sample port's ready, three
+endpoints) and hold by 0.031 ns at ss on five channel-estimate inputs; tt and ff
+pass in both modes. r07, the pass before, missed setup by 3.330 ns and hold by
+1.002 ns. Its open items are the bounded route's shorts (routing, DRC and LVS),
+345 antenna nets, 2,829 pins over the slew limit at ss and 91 ports without a
+buffer (no repair ran after routing), clock-pin slew at tt on 613 pins, and a
+clock skew of 1.079 ns at ss over every sink (limit 0.7 ns).
 
-The r09 and r10 trials, judged at placement, the tree and global routing,
-brought four changes that HEAD now holds (`runs/r09_placement_density.rst`):
-a register on every lane input, so that the lanes run one cycle later and the
-slot takes 37,710 cycles; the pivot clamp flag registered twice; the SRAM read
-registers placed beside the macros' `dout0` pins; and a target density of 0.38.
-After the tree and hold repair the r10 trial met setup (+0.057 ns) and hold
-(+0.098 ns) at ss on placement parasitics, against -2.212 ns and TNS -964 ns
-for r08, but its global routing overflowed by 1,684 edges, much of it over the
-two macros east of the centre gaps. HEAD's flow (the r11 trial) also keeps
-routing channels free along the macro edges beside the centre gaps, which
-brings the overflow to 1,102 edges, with one setup miss of -0.653 ns on the
-sample port's ready after hold repair. HEAD has not been routed. The open items are in `signoff/pending`. `LANES` is 4.
+r17 runs the repair after routing (`make eco`) for the first time, now in the
+chain to GDS: a buffer at every port, slew, setup and hold repair on the kit's
+maximum-RC extraction, and detailed routing that keeps the routed wires and
+goes on from r16's bounded route (`runs/r17_eco_pass.rst`). The open items are
+in `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
 After it, an RTL change needs a reason from a report, a review or a failing test,
@@ -60,36 +58,34 @@ sign-off ceiling is 250,000 cells.
 | target | limit | measured | run |
 |---|---|---|---|
 | slot cycles, 16 codes, W = 32, one pass, 4 lanes | 40,000 | 37,709 (workload), 37,710 (latency) | bench `+test=workload`, `+test=latency` |
-| bench, design, lock (sign-off) | pass | PASS: 15 runs, and the extra runs `latency`, `crossing_reset`, `port_reset` and `pair_stall` | sign-off bench group, RTL of HEAD |
+| bench, design, lock (sign-off) | pass | PASS: 15 runs, and the extra runs `latency`, `crossing_reset`, `port_reset` and `pair_stall` | sign-off (r16, RTL of HEAD) |
 | own bench, with the random-start runs (`--x-initial-edge`) | pass | 19 of 19 PASS; random start with seeds 1 to 40 for each reset PASS | `make bench`, RTL of HEAD |
-| mutants (sign-off) | 70% of control | 28 of 30, 14 of 20 in control logic (14 of 20, 70%, by the design's own bench alone, which is what counts at a release); the six control survivors change no output in any cycle of any run | sign-off mutants, RTL of HEAD |
-| line and branch coverage | 90% | 99.25% lines, 98.54% branches | sign-off coverage, RTL of HEAD |
+| mutants (sign-off) | 70% of control | 28 of 30, 14 of 20 in control logic (70%, by the design's own bench alone, which is what counts at a release); the six control survivors change no output in any cycle of any run | sign-off (r16, RTL of HEAD) |
+| line and branch coverage | 90% | 99.25% lines, 98.54% branches | sign-off (r16, RTL of HEAD) |
 | soft-symbol error against exact MMSE | -20 dB | -26.3 dB (workload); -9.3 dB (echo), -9.6 dB (strong late echo), -14.7 dB (16 codes on separate channels), open | `model/accuracy.py`; remedies in `runs/r08_steady_state.rst` |
 | cells | ceiling 250,000 | 128,037 (122,971 logic, 16,044 flops, 311 clock gates) | synthesis of HEAD's RTL (r10) |
-| outline | frozen at RTL freeze | die 4,666.24 x 1,564.00 um, core 4,646.00 x 1,534.08 um | floorplan and scan check, 38 of 38 (r08) |
-| clock arrival spread at the tree stage, placement parasitics, ss | 0.7 ns skew, 4.0 ns insertion | registers 3.02 to 4.21 ns (98% within 3.21 to 4.00 ns), open | `flow/cts.tcl` (r08) |
-| setup / hold after the tree and hold repair, placement parasitics | 0 | ss -0.653 ns (one endpoint) / +0.131 ns; r10: +0.057 / +0.098 ns; r08: -2.212 ns (TNS -964 ns) / +0.137 ns | r11 trial of HEAD |
-| global route overflow | 0 | 1,102 edges, open (r10: 1,684, r08: 395, r07: 25) | r11 trial of HEAD |
-| setup / hold on global-route parasitics, ss | 0 | -1.358 ns (TNS -19.2 ns) / -1.024 ns, open (r10: -0.678 / -0.790 ns; r08: -2.502 / -0.893 ns) | r11 trial of HEAD |
-| clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | skew 3.205 ns at ss (2.000 at tt), insertion 6.490 ns at ss (3.893 at tt), open | `make clock-report` (r07) |
-| detailed route on met1 to met4 | clean | r08 not finished in the session (5,906 violations after 9 passes); r07: 3 met1 shorts in sign-off, open | r08, r07 |
-| antennas | clean | 12 nets, open | sign-off (r07) |
-| clock trunk on met3 and met4 at double width | all of it | 135 nets, 44.5 mm: 89.3% on met3 and met4 at 0.6 um, 10.7% on met1 and met2 (224 segments over 5 um), open | `runs/r07_clock_trunk.rpt` |
-| scan shift through all 8 chains, routed netlist | pass | SCAN PASS | `make scan-check` (r07) |
-| scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | CAPTURE PASS (15,633 flops, 0 mismatches); mutant CAPTURE FAIL (13) | `make scan-capture` (r07 netlist) |
-| scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 1,938 or 1,939 flops, 1 lockup latch | floorplan and scan check (r08) |
-| four-state reset check | no unknown control output | PASS | `make reset-xcheck` (r07) |
-| gate-level simulation, equivalence (sign-off) | pass | PASS (24 runs), PASS | r07 |
-| RTL against final netlist (sign-off `rtl`) | pass | PASS, every register proved | r07 |
-| setup / hold on extracted parasitics, func | 0 | ss -3.330 / -1.002 ns, tt +2.091 / -0.583 ns, ff +2.891 / -0.349 ns, open | sign-off (r07) |
-| setup / hold on extracted parasitics, scan | 0 | ss +4.815 / -1.002 ns, tt +7.240 / -0.583 ns, ff +8.187 / -0.349 ns, open | sign-off (r07) |
-| slew and capacitance | 0.75 ns, Liberty | 14,843 pins over the slew limit at ss, 106 over capacitance; no repair after routing, open | sign-off (r07) |
-| clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns core, 0.75 ns cfg | up to 1,872 ps on 2,392 of 15,510 pins; skew 0.640 ns core, 0.839 ns cfg, open | sign-off (r07) |
-| IR drop, macros, sdc, exceptions, corners, parasitics, crossings, structure, placement, grid | pass | PASS | sign-off (r07) |
-| constrained endpoints | none free | 97 scan data inputs timed in no mode in r07; their cause is removed from the RTL of r08, not yet judged by sign-off | sign-off (r07), `runs/r08_scan_data_inputs.rst` |
-| DRC, LVS | clean | DRC PASS; LVS 2 shorts, no open, open | sign-off (r07) |
-| full sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 21 passed, lvs failed, 7 open | `signoff run` with `--record` (r07) |
-| power, IR drop | 8 mW a macro; 3% | 183.4 mW (91.5 mW macros); 0.36% | sign-off (r07) |
+| outline | frozen at RTL freeze | die 4,666.24 x 1,564.00 um, core 4,646.00 x 1,534.08 um | floorplan and scan check on the stitched database (r16) |
+| clock arrivals on global-route parasitics, ss | 0.7 ns skew, 4.0 ns insertion | 3.328 to 4.196 ns over 16,054 sinks, open | r15 (the same tree as r16) |
+| setup / hold after the tree and hold repair, placement parasitics | 0 | ss -0.453 ns (one endpoint, the sample port's ready) / +0.073 ns | r15, r16 |
+| global route overflow | 0 | 0 edges (r11: 1,102; r07: 25) | r15, r16 |
+| setup / hold on global-route parasitics, ss | 0 | -0.316 ns (one endpoint) / +0.016 ns | r16 |
+| clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | ss: skew 1.079 ns, insertion 2.985 to 4.064 ns, open; tt: skew 0.619 ns, insertion 1.619 to 2.238 ns | `scripts/clock_latency.tcl` on the hand-off SPEF (r16) |
+| detailed route on met1 to met4 | clean | 5,325 violations after passes 0 to 4 (bounded), open | r16 |
+| antennas | clean | 345 nets, worst ratio 1,645 (limit 400), open; no repair after routing | sign-off (r16) |
+| clock trunk on met3 and met4 at double width | all of it | 104 nets, 72.4 mm: 92.4% on met3 and met4, 7.6% on met1 and met2 (187 segments over 5 um), open | `runs/r16_clock_trunk.rpt` |
+| scan shift through all 8 chains, routed netlist | pass | SCAN PASS | `make scan-check` (r16) |
+| scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r07 netlist: CAPTURE PASS (15,633 flops, 0 mismatches), mutant CAPTURE FAIL (13); r16: both simulations stopped at the 900 s limit while sign-off held 13 of 15 cores, so not judged | `make scan-capture` |
+| scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 2,005 flops (16,040), 1 lockup latch | stitch stage and floorplan and scan check (r16) |
+| four-state reset check | no unknown control output | PASS | `make reset-xcheck` (r16) |
+| setup / hold on extracted parasitics, func | 0 | ss -0.359 / -0.031 ns, open; tt +3.371 / +0.022 ns; ff +4.253 / +0.007 ns | sign-off (r16) |
+| setup / hold on extracted parasitics, scan | 0 | ss +6.019 / -0.034 ns, open; tt +7.940 / +0.022 ns; ff +8.671 / +0.007 ns | sign-off (r16) |
+| slew and capacitance, port buffers | 0.75 ns, Liberty; a buffer at each port | 2,829 pins over the slew limit at ss (101 at tt, 7 at ff), 11 over capacitance; 91 ports without a buffer; no repair after routing, open | sign-off (r16) |
+| clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns core, 0.75 ns cfg | up to 184.7 ps on 613 of 16,045 pins, open; skew at ss 0.429 ns core, 0.384 ns cfg | sign-off (r16) |
+| macros, sdc, exceptions, corners, parasitics, crossings, structure, placement, grid, gate-level simulation (24 runs), equivalence, RTL against the final netlist | pass | PASS | sign-off (r16) |
+| constrained endpoints | none free | PASS: the 97 scan data inputs of r07 are timed | sign-off (r16) |
+| DRC, LVS | clean | DRC 1,443 markers in routed metal; LVS 437 shorts, no open; both from the bounded route, open | sign-off (r16) |
+| full sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; drc and constrained (a stale pending row) failed; routing, antenna, lvs, slack, clocks and electrical open | `signoff run` with `--record` (r16) |
+| power, IR drop | 8 mW a macro; 3% | 164.0 mW (workload, tt); 0.27% on VPWR and VGND | sign-off (r16) |
 
 The `workload` and `schedule` runs hold every throughput slot to the 37,710
 cycles recorded for this RTL, so a slower schedule fails in runs that count at a
