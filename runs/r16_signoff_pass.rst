@@ -130,3 +130,9 @@ followed a flop's scan enable through at most 12 buffers, and repair after
 stitching left 13 between ``scan_en`` and some flops. The bound is now 32.
 The scan capture run stopped at its 900 s limit in both simulations while the
 sign-off run held 13 of the 15 cores; it was not repeated on r16.
+
+.. figure:: r16_clock_tree.png
+
+   r16's clock nets and clock-tree cells with the macros, written by
+   ``scripts/clock_picture.tcl`` from r16's final database (other cells,
+   signal nets and supplies hidden).
