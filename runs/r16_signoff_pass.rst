@@ -136,3 +136,32 @@ sign-off run held 13 of the 15 cores; it was not repeated on r16.
    r16's clock nets and clock-tree cells with the macros, written by
    ``scripts/clock_picture.tcl`` from r16's final database (other cells,
    signal nets and supplies hidden).
+
+Where the clock skew comes from
+===============================
+
+``scripts/clock_latency.tcl`` now writes every sink's arrival when
+``CLOCK_SINKS`` names a file. On r16's final database with the hand-off SPEF at
+ss (written with the platform's nominal extraction rules, before the hand-off
+took the kit's maximum-RC rules), the 16,054 sinks arrive in two humps, around
+3.5 ns and 3.8 ns:
+
+==========  =====  ==========  =====
+arrival ns  sinks  arrival ns  sinks
+==========  =====  ==========  =====
+3.0         27     3.6         2,542
+3.1         148    3.7         2,212
+3.2         224    3.8         3,420
+3.3         478    3.9         2,192
+3.4         1,322  4.0         296
+3.5         3,181  4.1         12
+==========  =====  ==========  =====
+
+(each row counts the sinks within 0.05 ns of its value). By unit, the spread
+inside a unit is about as wide as the whole: the lanes' registers run from
+3.046 to 4.064 ns (7,792 sinks, median 3.760), the builder's from 3.151 to 4.021
+(2,707) and the factorizer's from 3.059 to 4.030 (996). The nine SRAM clock
+pins arrive from 2.985 to 3.530 ns, earliest ``u_samp_bank1`` and ``u_vec_bank``
+(2.985 and 3.013). So the miss is not one late branch: the taps' local trees
+are not built to one latency, and the SRAM clock pins hang on early points of
+them. This is work for the tree stage, which reruns everything after it.

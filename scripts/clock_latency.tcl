@@ -1,5 +1,6 @@
 # Clock insertion delay and skew over every clock sink at one corner
-# usage: CLOCK_ODB=db CLOCK_CORNER=ss_100C_1v60 CLOCK_OUT=file [CLOCK_SPEF=spef] openroad -exit scripts/clock_latency.tcl
+# usage: CLOCK_ODB=db CLOCK_CORNER=ss_100C_1v60 CLOCK_OUT=file [CLOCK_SPEF=spef] [CLOCK_SINKS=file]
+#        openroad -exit scripts/clock_latency.tcl
 
 source flow/settings.tcl
 source flow/timing.tcl
@@ -51,6 +52,12 @@ set skew_limit 0.7
 set insertion_limit 4.0
 set skew [expr {$high - $low}]
 set verdict [expr {$skew <= $skew_limit && $high <= $insertion_limit ? "PASS" : "FAIL"}]
+# optional: every sink's arrival, earliest first
+if {[info exists ::env(CLOCK_SINKS)]} {
+    set listing [open $::env(CLOCK_SINKS) w]
+    foreach sink $arrivals { puts $listing [format "%.4f %s" [lindex $sink 1] [lindex $sink 0]] }
+    close $listing
+}
 set report [open $out w]
 puts $report [format "%s %d sinks: insertion %.3f to %.3f ns, skew %.3f ns (limits %.1f and %.1f ns), 1%% to 99%% %.3f to %.3f ns, %s" \
     $corner $count $low $high $skew $insertion_limit $skew_limit $p1 $p99 $verdict]
