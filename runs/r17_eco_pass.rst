@@ -70,3 +70,32 @@ r16's route (its stamp) and ran the new stages on 11 cores:
   change with every changed cell had not ended after 15 minutes; binning the
   changed cells made it a matter of seconds, and the run was restarted with
   that.
+
+The ECO's detailed routing
+==========================
+
+The router rerouted the 19,891 nets without wires and repaired around them,
+keeping every other wire, on 13 threads (11 cores, all 15 from pass 2 on).
+With pin access it took 2 h 37 min:
+
+=====  ==========  =======  =====  ==========  =======
+pass   violations  minutes  pass   violations  minutes
+=====  ==========  =======  =====  ==========  =======
+0      97,962      26.5     8      683         7.6
+1      29,250      14.9     9      533         8.1
+2      24,477      12.7     10     314         11.5
+3      8,332       14.3     11     140         20.4
+4      3,868       7.3      12     83          9.1
+5      2,195       5.5      13-16  49 to 46    under 1 each
+6      1,317       3.9      17     46          3.9
+7      914         3.5      18-23  6 to 0      under 3 each
+=====  ==========  =======  =====  ==========  =======
+
+So the ECO's routing cost about as much as a bounded first route: the repair
+touched 1,271 cells spread over the band, and with their neighbours a seventh
+of the nets lost their wires. Passes 10 and 11 spent most of their time in a
+few regions on one or two threads each. The router ended clean (0 violations).
+
+``check_antennas`` then found 374 nets (459 pins) over the rule, and
+``repair_antennas -ratio_margin 10`` inserted 915 diodes, followed by a further
+incremental route.
