@@ -165,17 +165,48 @@ for {set attempt 1} {1} {incr attempt} {
     }
 }
 
-# rerouted long nets can break an antenna rule again
-if {[check_antennas] > 0} {
-    repair_antennas -ratio_margin 10
-    detailed_route \
-        -output_drc $report_dir/eco_drc.rpt \
-        -droute_end_iter $iterations \
-        -verbose 1
-}
-check_antennas -report_file $report_dir/eco_antenna.rpt
 check_macros
 if {[catch { check_placement -verbose -report_file_name $report_dir/eco_check.rpt } message]} {
     fail "check_placement: $message"
 }
+# The routed database stands before the antenna round: in r17 that round's
+# routing stopped (DRT-0352, congested guides) after 2 h 45 min of the stage,
+# and the clean route before it was lost with the session.
+check_antennas -report_file $report_dir/eco_antenna_before.rpt
 write_db $result_dir/8_2_eco.odb
+
+# Rerouted long nets can break an antenna rule again (374 nets in r17). In
+# r17 the round's global routes dropped the clock trunk's double-width rule on
+# four trunk nets to relieve congestion (GRT-0273), and the detailed router then
+# refused the congested guides. As at global routing (flow/grt.tcl), the trunk
+# is routed globally at single width, with 40 congestion iterations, and gets
+# its rule back for detailed routing. If the round still fails, the database
+# written above stands and the stage says so.
+if {[check_antennas] > 0} {
+    set trunk_rule [$block findNonDefaultRule clock_trunk]
+    set trunk_nets {}
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            lappend trunk_nets $net
+            $net setNonDefaultRule NULL
+        }
+    }
+    grt::set_congestion_iterations 40
+    if {[catch {
+        repair_antennas -ratio_margin 10
+        foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
+        detailed_route \
+            -output_drc $report_dir/eco_drc.rpt \
+            -droute_end_iter $iterations \
+            -verbose 1
+    } message]} {
+        puts "eco: ANTENNA ROUND FAILED, the database routed before it stands: $message"
+        exit 0
+    }
+    check_antennas -report_file $report_dir/eco_antenna.rpt
+    check_macros
+    if {[catch { check_placement -verbose -report_file_name $report_dir/eco_check.rpt } message]} {
+        fail "check_placement after the antenna round: $message"
+    }
+    write_db $result_dir/8_2_eco.odb
+}

@@ -129,6 +129,7 @@ eco: route-extract
 	        EXTRACT_STAGE=8_2_eco $(OPENROAD_RUN) flow/extract.tcl; \
 	        $(OPENROAD_RUN) flow/eco_report.tcl'
 	@grep -sh "^eco" $(FLOW_BUILD)/reports/eco_timing.rpt | tail -2 || true
+	@grep -sh "ANTENNA ROUND FAILED" $(FLOW_BUILD)/logs/eco.log || true
 
 # The ECO stage repairs on the routed database. Its detailed routing keeps the
 # routed nets' wires and routes only what changed and what is left in

@@ -99,3 +99,36 @@ few regions on one or two threads each. The router ended clean (0 violations).
 ``check_antennas`` then found 374 nets (459 pins) over the rule, and
 ``repair_antennas -ratio_margin 10`` inserted 915 diodes, followed by a further
 incremental route.
+
+The antenna round stopped the stage
+===================================
+
+The round's detailed routing stopped at once after its pin access:
+``[ERROR DRT-0352] Input route guides are congested``. The diodes' global
+routes had dropped the clock trunk's double-width rule on four trunk nets to
+relieve congestion (``GRT-0273`` on ``clktree_0_0_clk``, ``clktap_4_16_clk``,
+``clktap_3_19_clk`` and ``clktap_4_15_clk``), which is the behaviour that made
+the global-route stage route the trunk at single width (``flow/grt.tcl``). The
+script wrote its database only at the end, so the clean route of the first
+part was lost with the error, after 3 h 35 min of the stage. r17 has no GDS
+and no sign-off run.
+
+Two changes follow, not yet run: the ECO stage writes ``8_2_eco.odb`` (and
+``eco_antenna_before.rpt``) as soon as its routing is clean, and the antenna
+round takes the trunk's rule off for its global routes, gives it back for
+detailed routing, and runs in a ``catch``: if it fails, the stage keeps the
+database routed before it and prints ``ANTENNA ROUND FAILED``, and the 374
+antenna nets stay for sign-off to report.
+
+What r17 shows for the next pass
+================================
+
+- Repair on the routed database works as intended up to routing: the
+  maximum-RC extraction read the same worst paths as sign-off within 0.06 ns,
+  and the repair brought setup from -0.417 ns to -0.057 ns and hold from
+  -0.013 ns to +0.041 ns at ss, cleared the 1,106 slew violations that it saw
+  and buffered every port.
+- Its cost is the reroute: 1,271 changed cells took the wires of 19,891 nets
+  with them, and routing them again took 2 h 37 min, longer than r16's bounded
+  route. Repair that can be done before detailed routing should be done there,
+  so that the router runs once; the trial below judges that at global routing.
