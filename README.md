@@ -25,11 +25,17 @@ pass in both modes. r07, the pass before, missed setup by 3.330 ns and hold by
 buffer (no repair ran after routing), clock-pin slew at tt on 613 pins, and a
 clock skew of 1.079 ns at ss over every sink (limit 0.7 ns).
 
-r17 runs the repair after routing (`make eco`) for the first time, now in the
-chain to GDS: a buffer at every port, slew, setup and hold repair on the kit's
-maximum-RC extraction, and detailed routing that keeps the routed wires and
-goes on from r16's bounded route (`runs/r17_eco_pass.rst`). The open items are
-in `signoff/pending`. `LANES` is 4.
+r17 ran the repair after routing (`make eco`, now in the chain to GDS) for the
+first time, on r16's routed database (`runs/r17_eco_pass.rst`): a buffer at
+every port, slew, setup and hold repair on the kit's maximum-RC extraction
+(setup -0.417 to -0.057 ns, hold -0.013 to +0.041 ns at ss before rerouting),
+and incremental detailed routing, which keeps the routed wires and went on from
+r16's bounded route to 0 violations after 24 passes. Its antenna round then
+stopped with a router error (DRT-0352, congested guides after the trunk lost its
+rule in the diodes' global routes) and the clean route was lost, so r17 has no
+GDS and no sign-off run. The stage now keeps the routed database before that
+round and routes the trunk at single width in it; this has not run yet. The
+open items are in `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
 After it, an RTL change needs a reason from a report, a review or a failing test,
