@@ -51,6 +51,9 @@ r15  64 passes, stopped          det. route 4   -       -         -        -    
 r16  met1/met2 adj. 0.45/0.35    global route   -0.316  -0.3      +0.016   0         -       847,629
 r16  5 passes (0 to 4)           det. route 4   -       -         -        -         5,325   847,629
 r16  routed, extracted           sign-off       -0.359  -0.5      -0.031   0         5,325   847,629
+r17  ECO on r16, before repair   ECO (max RC)   -0.417  -0.7      -0.013   -         -       847,629
+r17  ECO repair, before route    ECO (max RC)   -0.057  -0.1      +0.041   -         -       847,629
+r17  ECO route from r16          det. route 23  -       -         -        -         0       847,629
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -85,3 +88,6 @@ at global routing (``runs/r15_routed_pass.rst``); its detailed routing ran passe
 0 to 4 and went on to GDS and sign-off (``runs/r16_signoff_pass.rst``).
 Its sign-off row gives the router's count in the DRC column; the kit's DRC found
 1,443 markers in its routed metal.
+r17 is HEAD's ECO stage run on r16's routed database (``runs/r17_eco_pass.rst``):
+its rows are on the kit's maximum-RC extraction, the repaired row with estimates
+for the changed nets; its antenna round stopped the stage, so it has no GDS.
