@@ -132,3 +132,35 @@ What r17 shows for the next pass
   with them, and routing them again took 2 h 37 min, longer than r16's bounded
   route. Repair that can be done before detailed routing should be done there,
   so that the router runs once; the trial below judges that at global routing.
+
+Trial t5: the repair at global routing
+======================================
+
+On r16's hold-repaired database (``6_2_hold.odb``), eight threads, a copy of
+``flow/grt.tcl`` with the repair added after the main global route and before
+the antenna repair: ``estimate_parasitics -global_routing``, ``repair_design``
+(10% margins), legalisation, an incremental global route, then
+``repair_timing`` for setup (margin 0.1 ns) and hold (0.05 ns), legalisation
+and an incremental route. The trial is not a flow stage.
+
+- ``buffer_ports`` stopped the first attempt at this point with a crash in the
+  legaliser (``dpl::Opendp::pointOffMacro``, signal 8), so t5 ran without the
+  port buffers. Legalisation with the default bounds then failed on one of
+  the new buffers (``wire11762``, DPL-0036); with ``-max_displacement {2000 400}``
+  it passed.
+- ``repair_design``: 1,289 slew and 3 capacitance violations, 1,257 cells
+  resized and 99 buffers inserted, 276 s. ``repair_timing``: one setup
+  endpoint (the sample port's ready) not repaired, 10 hold endpoints mended
+  with 11 buffers, 27 s.
+- The global route stayed free of overflow. The antenna repair that follows
+  inserted 30 diodes and left one net.
+- ``flow/grt_report.tcl`` on the result: setup -0.372 ns (the same port path)
+  and hold +0.066 ns at ss, against r16's -0.316 and +0.016 ns; 323 lines over
+  the limits in the electrical report against r16's 1,550. The worst slews left
+  (1.61 ns) are lane nets that carry antenna diodes, which the antenna repair
+  added after ``repair_design``: the repair belongs after the antenna repair.
+
+So the repair runs in minutes at global routing and keeps it free of overflow;
+moved there, after the antenna repair, it spares the ECO stage most of its
+reroute. The sample port's ready needs its own fix (the RTL, or a port budget
+with a reason).
