@@ -15,6 +15,8 @@ BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$
 SEQUENTIAL = re.compile(r"^sky130_fd_sc_hd__(\w*df\w*|dl(?!ygate)\w*)_\d+$")
 REFERENCE_CELLS = {"dfxtp", "dfrtp", "dfstp", "edfxtp"}
 SIMPLE = re.compile(r"[A-Za-z_][\w$]*")
+# flops, latches and clock gates (not the dlygate and dlymetal buffers)
+HOLDING = re.compile(r"^sky130_fd_sc_hd__(\w*df\w*|dl[a-x]\w*|\w*dlclkp\w*)_\d+$")
 CHAINS = 8
 
 
@@ -170,6 +172,68 @@ def tie_gate(args, cells, pins, loads):
           f"{moving} of them changed by the capture in the reference")
 
 
+def shift_quiet_nets(cells, pins):
+    """Nets that the testbench holds at X while the chains shift.
+
+    With scan_en high, the value of the functional logic reaches no flop: the
+    scan flops take SCD and every clock gate is held open by SCE. Left to run,
+    the logic still follows every shifted bit, and on r16 that was most of the
+    simulation (some 800,000 value changes per shift cycle once the chains were
+    full, against 32,000 for the clock edge). Nets that feed a pin which does
+    matter in shift (SCD, SCE, CLK, GATE_N, the resets, the lockup latch and the
+    synchronizer flops, scan_out), through any cell other than a flop or latch,
+    stay live. Of the rest, the outputs of cells with an input that can move in
+    shift are held, which stops the logic behind them. Held nets are X, so a
+    held net that did matter would show up as a wrong load or a mismatch.
+    """
+    outputs = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
+    driver = {}
+    for instance, connections in pins.items():
+        for pin, net in connections.items():
+            if pin in outputs:
+                driver[net] = instance
+
+    roots = [f"scan_out[{chain}]" for chain in range(CHAINS)]
+    for instance, cell in cells.items():
+        if HOLDING.match(cell):
+            for pin in ("SCD", "SCE", "CLK", "GATE_N", "RESET_B", "SET_B"):
+                roots.append(pins[instance].get(pin))
+            if not SCAN_FLOP.match(cell) and "dlclkp" not in cell:
+                roots.append(pins[instance].get("D"))
+    live = set()
+    pending = [net for net in roots if net]
+    while pending:
+        net = pending.pop()
+        if net in live:
+            continue
+        live.add(net)
+        instance = driver.get(net)
+        if instance is None:
+            continue
+        cell = cells[instance]
+        if "dlclkp" in cell:
+            # GATE does not matter while SCE is high
+            inputs = [pins[instance].get("CLK"), pins[instance].get("SCE")]
+        elif HOLDING.match(cell) or not cell.startswith("sky130_fd_sc_hd__"):
+            inputs = []
+        else:
+            inputs = [net for pin, net in pins[instance].items() if pin not in outputs]
+        pending.extend(net for net in inputs if net)
+
+    moving = set(live) | {"core_clk", "scan_en"} | {f"scan_in[{chain}]" for chain in range(CHAINS)}
+    for instance, cell in cells.items():
+        if HOLDING.match(cell):
+            moving.update(net for pin, net in pins[instance].items() if pin in outputs)
+    held = []
+    for instance, cell in cells.items():
+        if HOLDING.match(cell) or not cell.startswith("sky130_fd_sc_hd__"):
+            continue
+        if not any(net in moving for pin, net in pins[instance].items() if pin not in outputs):
+            continue
+        held.extend((instance, pin) for pin, net in pins[instance].items() if pin in outputs and net not in live)
+    return sorted(held), len(live)
+
+
 def hierarchy(path):
     modules = {}
     current = None
@@ -285,12 +349,24 @@ def main():
         for index, flop in enumerate(flops):
             include.write(f"  held[{index}] = dut.{identifier(flop[2])}.Q;\n")
         include.write("endtask\n")
+    # Each net is held at its driver's output pin. Named at the top level, every
+    # net is looked up among the netlist's 144,000 wires, and the build took 3 min.
+    held, kept = shift_quiet_nets(cells, pins)
+    with open(f"{args.out}/capture_quiet.svh", "w") as include:
+        include.write("task automatic hold_logic;\n")
+        for instance, pin in held:
+            include.write(f"  force dut.{identifier(instance)}.{pin} = 1'bx;\n")
+        include.write("endtask\n\ntask automatic release_logic;\n")
+        for instance, pin in held:
+            include.write(f"  release dut.{identifier(instance)}.{pin};\n")
+        include.write("endtask\n")
     with open(f"{args.out}/flops.txt", "w") as listing:
         for index, flop in enumerate(flops):
             listing.write(f"{index} {flop[0]} {flop[1]} {flop[2]}\n")
 
     lengths = " ".join(str(len(flops)) for flops in chains)
     print(f"{len(flops)} scan flops on {CHAINS} chains ({lengths}), all found in {args.reference}")
+    print(f"shift: {len(held)} logic nets held at X, {kept} nets feeding scan path, clocks, scan enable and resets left live")
 
 
 if __name__ == "__main__":

@@ -117,6 +117,9 @@ module scan_capture_tb;
   logic unloaded [FLOPS];
 
   `include "capture_access.svh"
+  // hold_logic and release_logic: the logic nets that no flop sees while
+  // scan_en is high, held at X through shift (see scan_capture_setup.py)
+  `include "capture_quiet.svh"
   int length [CHAINS];
   int start [CHAINS];
   logic [31:0] random_state;
@@ -176,7 +179,8 @@ module scan_capture_tb;
       $finish;
     end
 
-    // shift in
+    // shift in, with the functional logic held
+    hold_logic();
     for (int t = 0; t < longest; t++) begin
       #10;
       for (int c = 0; c < CHAINS; c++) begin
@@ -196,7 +200,8 @@ module scan_capture_tb;
         wrong_loads++;
       end
 
-    // capture
+    // capture, with the logic free and settled on the loaded state
+    release_logic();
     load_reference();
     scan_en = 0;
     #10;
@@ -209,7 +214,8 @@ module scan_capture_tb;
     reference_clk = 0;
     #1 scan_en = 1;
 
-    // shift out
+    // shift out, with the logic held again
+    hold_logic();
     for (int k = 0; k < longest; k++) begin
       #10;
       for (int c = 0; c < CHAINS; c++) begin
