@@ -52,9 +52,11 @@ build() {
 }
 
 simulate() {
+  local begin=$(date +%s)
   timeout $TIME_LIMIT vvp -n "$OUT/$1.vvp" +seed=$SEED > "$OUT/$1.log" 2>&1
   local result=$?
   [ $result -eq 124 ] && echo "stopped after $TIME_LIMIT s" >> "$OUT/$1.log"
+  echo $(($(date +%s) - begin)) > "$OUT/$1.seconds"
   return $result
 }
 
@@ -118,6 +120,7 @@ elif [ "$mutant_verdict" != "CAPTURE FAIL" ] || ! [ "${mutant_mismatched:-0}" -g
   echo "the mutant run ended without flop mismatches, see $OUT/mutant.log"
   status=1
 fi
+echo "simulation of the routed netlist $(cat "$OUT/real.seconds" 2>/dev/null) s, of the mutant $(cat "$OUT/mutant.seconds" 2>/dev/null) s (limit $TIME_LIMIT s)"
 echo "setup, build and runs $(($(date +%s) - start)) s"
 
 [ $status -eq 0 ] || fail "see above"
