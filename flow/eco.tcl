@@ -165,15 +165,20 @@ for {set attempt 1} {1} {incr attempt} {
     }
 }
 
+# The routed database is written before any check: r17 lost a clean route to
+# the antenna round's error and r18 to check_placement, after 2 h 45 min each.
+write_db $result_dir/8_2_eco.odb
+
+# The tie-cell padding serves legalisation only. Global routing's antenna
+# repair placed diodes beside three SRAM tie cells (r18), which the padding
+# check then refused although the cells were legal; sign-off's DRC judges
+# their neighbours.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_macros
 if {[catch { check_placement -verbose -report_file_name $report_dir/eco_check.rpt } message]} {
     fail "check_placement: $message"
 }
-# The routed database stands before the antenna round: in r17 that round's
-# routing stopped (DRT-0352, congested guides) after 2 h 45 min of the stage,
-# and the clean route before it was lost with the session.
 check_antennas -report_file $report_dir/eco_antenna_before.rpt
-write_db $result_dir/8_2_eco.odb
 
 # Rerouted long nets can break an antenna rule again (374 nets in r17). In
 # r17 the round's global routes dropped the clock trunk's double-width rule on
@@ -182,7 +187,7 @@ write_db $result_dir/8_2_eco.odb
 # is routed globally at single width, with 40 congestion iterations, and gets
 # its rule back for detailed routing. A round's own reroute can break the rule
 # on other nets, so up to three rounds run, and the database is written after
-# each clean one. If a round fails, the database written before it stands and
+# each one. If a round fails, the database written before it stands and
 # the stage says so.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets {}
@@ -195,6 +200,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "eco: antenna round $round, $violators nets over the rule"
     if {$violators == 0} break
     foreach net $trunk_nets { $net setNonDefaultRule NULL }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     if {[catch {
         repair_antennas -ratio_margin 10
         foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
@@ -206,10 +212,11 @@ for {set round 1} {$round <= 3} {incr round} {
         puts "eco: ANTENNA ROUND FAILED in round $round, the database routed before it stands: $message"
         exit 0
     }
+    write_db $result_dir/8_2_eco.odb
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
     check_antennas -report_file $report_dir/eco_antenna.rpt
     check_macros
     if {[catch { check_placement -verbose -report_file_name $report_dir/eco_check.rpt } message]} {
         fail "check_placement after antenna round $round: $message"
     }
-    write_db $result_dir/8_2_eco.odb
 }

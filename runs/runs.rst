@@ -54,6 +54,7 @@ r16  routed, extracted           sign-off       -0.359  -0.5      -0.031   0    
 r17  ECO on r16, before repair   ECO (max RC)   -0.417  -0.7      -0.013   -         -       847,629
 r17  ECO repair, before route    ECO (max RC)   -0.057  -0.1      +0.041   -         -       847,629
 r17  ECO route from r16          det. route 23  -       -         -        -         0       847,629
+r18  ECO on r16, fixed round     det. route 23  -       -         -        -         0       847,629
 r19  ready from reg. state       legalized      -0.752  -0.8      +0.441   -         -       847,947
 r19  repair after antennas       global route   -0.056  -0.1      -0.041   0         -       847,947
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
@@ -93,6 +94,8 @@ Its sign-off row gives the router's count in the DRC column; the kit's DRC found
 r17 is HEAD's ECO stage run on r16's routed database (``runs/r17_eco_pass.rst``):
 its rows are on the kit's maximum-RC extraction, the repaired row with estimates
 for the changed nets; its antenna round stopped the stage, so it has no GDS.
+r18 repeated r17 and stopped at a padding check before writing its routed
+database (``runs/r18_eco_check.rst``).
 r19 is branch ``samp-ready-fix`` (commit ``06ce093``): the sample port's ready
 from registered state and the repair at global routing, run to global routing
 only (``runs/r19_grt_repair.rst``).
