@@ -57,6 +57,8 @@ r17  ECO route from r16          det. route 23  -       -         -        -    
 r18  ECO on r16, fixed round     det. route 23  -       -         -        -         0       847,629
 r19  ready from reg. state       legalized      -0.752  -0.8      +0.441   -         -       847,947
 r19  repair after antennas       global route   -0.056  -0.1      -0.041   0         -       847,947
+r20  rebuilt tree, six stages    hold (ss)      -0.105  -0.1      +0.056   -         -       847,947
+r20  rebuilt tree, six stages    global route   +0.082  0         +0.090   0         -       847,947
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -99,3 +101,5 @@ database (``runs/r18_eco_check.rst``).
 r19 is branch ``samp-ready-fix`` (commit ``06ce093``): the sample port's ready
 from registered state and the repair at global routing, run to global routing
 only (``runs/r19_grt_repair.rst``).
+r20 is r19 with the rebuilt clock tree (``runs/r20_clock_tree.rst``), to global
+routing only.
