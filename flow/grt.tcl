@@ -67,9 +67,9 @@ foreach net [[ord::get_db_block] getNets] {
 # database the overflow fell from 184 edges to 36.
 global_route -resistance_aware -critical_nets_percentage 10 -congestion_iterations 40 -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
 
-# Timing is repaired on the routed database (flow/eco.tcl). On global-route
-# parasitics, repair_design and its incremental route took 20 minutes and
-# repair_timing had not ended its first pass ten minutes later (r05).
+# Timing is repaired below, after the antenna repair, and again on the routed
+# database (flow/eco.tcl). In r05, before the floorplan of r14, repair_design
+# with its incremental route took 20 minutes here.
 
 # antennas, with diodes, while the trunk is still at single width
 # The repair's incremental routes took the 40 congestion iterations and, without
@@ -79,6 +79,35 @@ grt::set_congestion_iterations 5
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 if {[catch { check_placement -verbose -report_file_name $report_dir/grt_check.rpt } message]} {
     fail "check_placement: $message"
+}
+check_antennas -report_file $report_dir/grt_antenna_before_repair.rpt
+
+# Repair on global-route parasitics, after the antenna diodes, which load the
+# nets that they sit on: in trial t5 the repair ran before them and the worst
+# slews left (1.61 ns) were on lane nets with diodes. The repair took about 5
+# minutes there and kept the route free of overflow; on the routed database
+# its changes cost a reroute of 19,891 nets (r17, runs/r17_eco_pass.rst).
+# Legalisation with the default displacement failed on one new buffer
+# (DPL-0036) in t5, so it may move cells further.
+estimate_parasitics -global_routing
+report_timing_summary "global route before repair" $report_dir/grt_repair.rpt
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 5
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_timing_summary "global route after repair" $report_dir/grt_repair.rpt
+# the repair's reroutes can break the antenna rule again
+repair_antennas -iterations 2 -ratio_margin 30 -allow_congestion
+if {[catch { check_placement -verbose -report_file_name $report_dir/grt_check.rpt } message]} {
+    fail "check_placement after repair: $message"
 }
 check_antennas -report_file $report_dir/grt_antenna.rpt
 

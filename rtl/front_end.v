@@ -92,8 +92,24 @@ module front_end (
     wire [1:0] started_next = (bank_started | capture) & ~bank_release;
 
     // The next word may only open a slot in a bank that is free again, so ready
-    // looks one word ahead.
-    wire       ready_next = (chip_next != 10'd0) | ~started_next[bank_next];
+    // looks one word ahead. Ready is worked out from the registered state for
+    // both outcomes of this cycle's transfer, and samp_valid only selects
+    // between them: through chip_next it crossed the 10-bit count and compare,
+    // and missed setup at ss by 0.36 ns from the port (r16 sign-off).
+    wire       at_last = port_chip == LAST_CHIP;
+    wire       at_first = port_chip == 10'd0;
+    wire [1:0] released = bank_started & ~bank_release;
+    // no transfer: the count and bank stay, and a slot opens only at chip 0,
+    // where the word that opened it was taken already
+    wire       ready_idle = ~at_first | ~released[port_bank];
+    // a transfer: the count moves on, and wraps to chip 0 of the other bank
+    // after the last chip; at chip 0 it opens a slot in the current bank
+    wire [9:0] chip_take = at_last ? 10'd0 : port_chip + 10'd1;
+    wire       bank_take = port_bank ^ at_last;
+    wire [1:0] opened = at_first ? {port_bank, ~port_bank} : 2'b00;
+    wire [1:0] started_take = (bank_started | opened) & ~bank_release;
+    wire       ready_take = (chip_take != 10'd0) | ~started_take[bank_take];
+    wire       ready_next = samp_take ? ready_take : ready_idle;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
