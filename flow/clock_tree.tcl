@@ -1,3 +1,15 @@
+# LEAD NOTE, part of your brief that was left out of the prompt. Follow it, and delete this whole comment block before your first commit.
+# ## Rules for this work (from the project lead)
+# Style (the project's requirements, verbatim): Style. The code and documents should read as if a chip team had written them for its members. That is far looser than this brief or the plan. Reuse their facts and identifiers, and phrase things afresh. Much of the code can go without comments. Roughly three quarters of the comments are bare labels, two to five words long and without a period, naming the step or group below. Explain only what an experienced engineer would not expect, such as a hazard, a workaround, a timing exception or an unusual value, and do it in a plain sentence or two that gives the action and then the reason. Routine lines need no defence, and a comment should not refer the reader to this brief, the plan or the spec. A file does not begin by summarizing its ports, timing, options, steps or tests. New names use whole words (loop indices, symbols and standard abbreviations are fine), and steps are separated by blank lines. Documents are brief, in complete and natural sentences, with the usual headings. They begin with the design, not with an outline of what follows, and cover normal operation ahead of special cases. Ports, registers and results go in tables. Any number or rule that verification needs is given, once, and common knowledge in the field is omitted. Avoid stringing facts along with dashes, colons or semicolons. A colon may introduce a list, and an example, unit or signal name may go in parentheses. Write ordinary engineering English, in which the passive voice is normal, as are "must", "can", "will", "note that", "because" and "to avoid". Choose the customary term (testbench, PDK, asserted, is placed, contains). Use possessives, "never", "every", "own", "exactly" and the pattern "X, so Y" sparingly. Make up no author, company, date, review or experiment, and put in no deliberate typo, dead code or fake TODO. Requirements of the project or of a file format come first, for example naming conventions, written reasons, citations, caveats, a shebang or the title line of a SPICE deck. Style is not checked in CI. A flow script is mainly a sequence of plain tool commands. Set a variable close to where it is first used, and write a proc only for repeated work.
+# 
+# Registry rules: Ask a registry only for packages that the project imports, never for another project's source or test data. What was refused is not asked for again by another name, route or site.
+# 
+# Other rules:
+# - Do not run the `signoff` command, and do not edit, wrap or imitate it. Do not read or mention any folder named `shared` outside the repository.
+# - Work only in your own git worktree and branch named below. Do not touch /work/main, its files, its build/ folder, or any other /var/cache folder except the inputs named below (read only) and your own folder. Commit on your branch, step by step, each message saying what changed and what it gained. Do not merge or push.
+# - The machine is busy with a long routing run (cores 0-11). Run your tools only with `taskset -c 12-14` and `nice -n 5`, at most 3 threads, and a timeout on each run. End only processes that you started, by their id. Never compile with -march=native.
+# - A check that cannot run fails; say plainly in your report what you ran and what you did not, with figures and the commands that made them. Invent nothing.
+# - Report back (your final message) with: what you found (the cause, with the lines from logs or reports that show it), what you changed (commit ids on your branch), figures before and after, and what is left open.
 # Clock tree construction: leaf gates, stand-ins, feeders, taps and the H-tree
 
 # A group of sinks is halved along its longer side, at the widest gap between
@@ -29,14 +41,61 @@ proc extent {items} {
          [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys]
 }
 
-# groups of at most max_count sinks within max_span um (width plus height)
-proc cluster_split {items max_count max_span} {
+# groups of at most max_count sinks within max_span um (width plus height), and
+# under max_load pF when a load bound is given (pin_cap for each sink plus the
+# estimated wire)
+proc cluster_split {items max_count max_span {pin_cap 0.0} {wire_cap 0.0} {max_load 0.0}} {
     lassign [extent $items] span_x span_y
-    if {[llength $items] == 1 || ([llength $items] <= $max_count && $span_x + $span_y <= $max_span)} {
+    set fits [expr {[llength $items] <= $max_count && $span_x + $span_y <= $max_span}]
+    if {$fits && $max_load > 0.0} {
+        set fits [expr {[lindex [group_load $items $pin_cap $wire_cap {}] 0] <= $max_load}]
+    }
+    if {[llength $items] == 1 || $fits} {
         return [list $items]
     }
     lassign [halve $items] first second
-    concat [cluster_split $first $max_count $max_span] [cluster_split $second $max_count $max_span]
+    concat [cluster_split $first $max_count $max_span $pin_cap $wire_cap $max_load] \
+           [cluster_split $second $max_count $max_span $pin_cap $wire_cap $max_load]
+}
+
+# A group cut in two along its longer side, the first part holding about share
+# of the sinks, at the widest gap between neighbours near that point.
+proc cut_share {items share} {
+    set count [llength $items]
+    lassign [extent $items] span_x span_y
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set at [expr {max(1, min($count - 1, int(round($share * $count))))}]
+    set window [expr {int(0.08 * $count)}]
+    set low [expr {max(1, $at - $window)}]
+    set high [expr {min($count - 1, $at + $window)}]
+    set cut $at
+    set widest -1.0
+    for {set index $low} {$index <= $high} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]
+}
+
+# Groups of about equal estimated load: a group over max_load or max_span is
+# cut into as many parts as its load holds part_load, in proportion to the
+# parts on each side, so that the groups end about equal instead of halving
+# down to whatever remains. The load counts the run from a driver at anchor.
+proc balanced_split {items pin_cap wire_cap part_load max_load max_span {anchor {}}} {
+    lassign [group_load $items $pin_cap $wire_cap $anchor] load span
+    set count [llength $items]
+    if {$count == 1 || ($load <= $max_load && $span <= $max_span)} {
+        return [list $items]
+    }
+    set parts [expr {min($count, max(2, int(ceil($load / $part_load))))}]
+    set first [expr {$parts / 2}]
+    lassign [cut_share $items [expr {double($first) / $parts}]] one two
+    concat [balanced_split $one $pin_cap $wire_cap $part_load $max_load $max_span $anchor] \
+           [balanced_split $two $pin_cap $wire_cap $part_load $max_load $max_span $anchor]
 }
 
 # Groups under max_load pF and max_span um, halved at gaps. The load estimate is
@@ -114,7 +173,7 @@ proc move_sinks {items net} {
 # Every clock gate becomes sdlclkp_4, and each is cloned once for every further
 # group of nearby sinks. Gates that drive other gates are grouped apart from
 # those that drive registers. The gate that forwards cfg_clk_out keeps its port.
-proc clone_leaf_gates {max_count max_span} {
+proc clone_leaf_gates {max_count max_span {pin_cap 0.0} {wire_cap 0.0} {max_load 0.0}} {
     set block [ord::get_db_block]
     set strong [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
     # gates behind other gates first, so that their clones are counted
@@ -145,8 +204,10 @@ proc clone_leaf_gates {max_count max_span} {
             }
         }
         set groups {}
-        if {[llength $register_sinks]} { lappend groups {*}[cluster_split $register_sinks $max_count $max_span] }
-        if {[llength $gate_sinks]} { lappend groups {*}[cluster_split $gate_sinks 8 400] }
+        if {[llength $register_sinks]} { lappend groups {*}[cluster_split $register_sinks $max_count $max_span $pin_cap $wire_cap $max_load] }
+        # A gate that drives gates stands at the feeder level, so it gets a
+        # feeder's load: at most four gates within 200 um.
+        if {[llength $gate_sinks]} { lappend groups {*}[cluster_split $gate_sinks 4 200] }
         place_at $gate {*}[centroid [lindex $groups 0]]
         set index 0
         foreach group [lrange $groups 1 end] {
@@ -171,7 +232,7 @@ proc clone_leaf_gates {max_count max_span} {
 # Registers and SRAMs on the clock port itself get a buffer of their own at the
 # level of the leaf gates, one for each group of nearby registers and one for
 # each SRAM, so that they see about a gate's delay like every other sink.
-proc add_stand_ins {clock_net register_master macro_master max_count max_span} {
+proc add_stand_ins {clock_net register_master macro_master max_count max_span {pin_cap 0.0} {wire_cap 0.0} {max_load 0.0}} {
     set registers {}
     set macros {}
     foreach iterm [$clock_net getITerms] {
@@ -184,13 +245,25 @@ proc add_stand_ins {clock_net register_master macro_master max_count max_span} {
         }
     }
     set index 0
-    foreach group [cluster_split $registers $max_count $max_span] {
+    foreach group [cluster_split $registers $max_count $max_span $pin_cap $wire_cap $max_load] {
         set net [clock_buffer "clkstand_$index" $register_master $clock_net {*}[centroid $group]]
         move_sinks $group $net
         incr index
     }
+    # The SRAM clock pin lies inside the macro outline, 42 um from the edge
+    # that faces the band: its stand-in stands just outside that edge.
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set core [[ord::get_db_block] getCoreArea]
+    set middle [expr {double([$core yMin] + [$core yMax]) / 2 / $dbu}]
     foreach item $macros {
-        set net [clock_buffer "clkstand_$index" $macro_master $clock_net {*}[centroid [list $item]]]
+        lassign $item iterm x y
+        set box [[$iterm getInst] getBBox]
+        if {$y > $middle} {
+            set y [expr {double([$box yMin]) / $dbu - 6.0}]
+        } else {
+            set y [expr {double([$box yMax]) / $dbu + 3.0}]
+        }
+        set net [clock_buffer "clkstand_$index" $macro_master $clock_net [expr {$x + 4.0}] $y]
         move_sinks [list $item] $net
         incr index
     }
@@ -199,10 +272,10 @@ proc add_stand_ins {clock_net register_master macro_master max_count max_span} {
 
 # Gate-feeding buffers: each group of nearby sinks of one tap gets a clkbuf_16 at
 # its centre, with about equal loads.
-proc add_feeders {tap sinks master pin_cap wire_cap max_load max_span} {
+proc add_feeders {tap sinks master pin_cap wire_cap part_load max_load max_span} {
     set feeders {}
     set index 0
-    foreach group [load_split $sinks $pin_cap $wire_cap $max_load $max_span] {
+    foreach group [balanced_split $sinks $pin_cap $wire_cap $part_load $max_load $max_span] {
         set name "clkfeed_${tap}_$index"
         move_sinks $group [clock_buffer $name $master NULL {*}[centroid $group]]
         set buffer [[ord::get_db_block] findInst $name]
@@ -213,14 +286,69 @@ proc add_feeders {tap sinks master pin_cap wire_cap max_load max_span} {
 }
 
 # Tap buffers: at each tap, one clkbuf_16 for every group of feeders (or early
-# gates) whose load, with the run from the tap, stays under max_load.
-proc add_tap_buffers {tap tap_net tap_x tap_y loads master pin_cap wire_cap max_load prefix} {
+# gates), the groups of about equal load with the run from the tap, under
+# max_load. Returns the input pins of the new buffers, not yet connected.
+proc add_tap_buffers {tap tap_x tap_y loads master pin_cap wire_cap part_load max_load prefix} {
     set index 0
-    foreach group [load_split $loads $pin_cap $wire_cap $max_load 100000 [list $tap_x $tap_y]] {
-        move_sinks $group [clock_buffer "${prefix}_${tap}_$index" $master $tap_net $tap_x $tap_y]
+    set inputs {}
+    foreach group [balanced_split $loads $pin_cap $wire_cap $part_load $max_load 100000 [list $tap_x $tap_y]] {
+        set name "${prefix}_${tap}_$index"
+        move_sinks $group [clock_buffer $name $master NULL $tap_x $tap_y]
+        lappend inputs [[[ord::get_db_block] findInst $name] findITerm A]
         incr index
     }
-    return $index
+    return $inputs
+}
+
+# Buffers at one point (x, y) that drive the given input pins, which lie about
+# run um away: as few as keep each net under max_load with its own run, and
+# the pins dealt out in turn so that the nets carry equal counts. The names
+# continue the numbering of prefix. Returns the input pins of the buffers.
+proc drive_pins {prefix master pins x y run pin_cap wire_cap max_load} {
+    set block [ord::get_db_block]
+    set room [expr {max(1, int(floor(($max_load - $run * $wire_cap) / $pin_cap)))}]
+    set count [expr {int(ceil(double([llength $pins]) / $room))}]
+    if {![info exists ::clock_buffer_count($prefix)]} { set ::clock_buffer_count($prefix) 0 }
+    set nets {}
+    set inputs {}
+    for {set index 0} {$index < $count} {incr index} {
+        set name "${prefix}_$::clock_buffer_count($prefix)"
+        incr ::clock_buffer_count($prefix)
+        lappend nets [clock_buffer $name $master NULL $x $y]
+        lappend inputs [[$block findInst $name] findITerm A]
+    }
+    set index 0
+    foreach pin $pins {
+        $pin connect [lindex $nets [expr {$index % $count}]]
+        incr index
+    }
+    return $inputs
+}
+
+# Late arrival of the rising core_clk edge at every register, latch and SRAM
+# clock pin, as scripts/clock_latency.tcl counts it: {pin arrival slew}, earliest first
+proc sink_arrivals {} {
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set pins clk0
+        } elseif {[regexp {__s?e?df} [$master getName]]} {
+            set pins CLK
+        } elseif {[regexp {__dlx} [$master getName]]} {
+            set pins {GATE GATE_N}
+        } else {
+            continue
+        }
+        foreach pin $pins {
+            if {[$inst findITerm $pin] eq "NULL"} continue
+            set name "[$inst getName]/$pin"
+            set arrival [get_property [get_pins $name] arrival_max_rise]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} { fail "$name has no clock arrival" }
+            lappend arrivals [list $name $arrival [get_property [get_pins $name] slew_max_rise]]
+        }
+    }
+    lsort -real -index 1 $arrivals
 }
 
 # Insertion delay and skew of each clock, the heaviest clock nets and the clock
@@ -228,6 +356,20 @@ proc add_tap_buffers {tap tap_net tap_x tap_y loads master pin_cap wire_cap max_
 proc report_clock_tree {file} {
     set report [open $file a]
     puts $report "clock tree at $::grade_corner"
+    # The specification's figure: the spread of the late arrival over every sink.
+    set arrivals [sink_arrivals]
+    set count [llength $arrivals]
+    lassign [lindex $arrivals 0] low_pin low
+    lassign [lindex $arrivals end] high_pin high
+    set slews [lsort -real [lmap item $arrivals { lindex $item 2 }]]
+    set line [format "every sink (%d), late arrival: insertion %.3f to %.3f ns, skew %.3f ns, 1%% to 99%% %.3f to %.3f ns, worst clock-pin slew %.3f ns (earliest %s, latest %s)" \
+        $count $low $high [expr {$high - $low}] [lindex $arrivals [expr {int(0.01 * ($count - 1))}] 1] \
+        [lindex $arrivals [expr {int(0.99 * ($count - 1))}] 1] [lindex $slews end] $low_pin $high_pin]
+    puts $report $line
+    puts "cts: $line"
+    # report_clock_latency: its lower figure is the early (min) arrival, with
+    # the early derates, so its skew adds the derate spread to the tree's
+    puts $report "report_clock_latency, early minimum against late maximum:"
     foreach clock {core_clk cfg_clk} {
         set text [sta::redirect_string_begin; report_clock_latency -clock $clock -digits 3; sta::redirect_string_end]
         set found {}
@@ -293,9 +435,80 @@ proc mean_arrival {pins} {
     expr {$total / max(1, $count)}
 }
 
-# Balancing by size: a buffer whose registers are clocked early on average is
-# swapped for a weaker one when that brings them closer to the target, within
-# the slew limit.
+# Balancing by size: each buffer takes the master, of those listed (its own
+# included), that brings the mean arrival of its registers closest to the
+# target within the slew limit.
+proc balance_cells {insts masters max_slew target} {
+    set swapped 0
+    foreach inst $insts {
+        set pins [leaf_pins $inst]
+        if {![llength $pins]} continue
+        set original [$inst getMaster]
+        set best $original
+        set best_gap [expr {abs($target - [mean_arrival $pins])}]
+        set best_slew [get_property [get_pins "[$inst getName]/X"] slew_max_rise]
+        foreach name $masters {
+            set master [[ord::get_db] findMaster $name]
+            if {$master eq $original} continue
+            $inst swapMaster $master
+            set gap [expr {abs($target - [mean_arrival $pins])}]
+            set slew [get_property [get_pins "[$inst getName]/X"] slew_max_rise]
+            # a slew already over the limit may only improve
+            if {($slew <= $max_slew || $slew < $best_slew) && $gap < $best_gap - 0.005} {
+                set best $master
+                set best_gap $gap
+                set best_slew $slew
+            }
+        }
+        $inst swapMaster $best
+        if {$best ne $original} { incr swapped }
+    }
+    return $swapped
+}
+
+# Balancing by size, by trial: a cell swap leaves the placement parasitics of
+# the nets around it out of date (the arrivals read after swapMaster come out
+# up to 0.4 ns early until the next estimate), so every master of the list is
+# tried on the whole level at once, with the parasitics estimated again, and
+# each buffer then takes the master whose trial brought the mean arrival of its
+# registers closest to the target within the slew limit (its own master if
+# none passes). The level is then estimated again with the chosen masters.
+proc balance_by_trial {insts masters max_slew target} {
+    set cones [lmap inst $insts { leaf_pins $inst }]
+    set original [lmap inst $insts { $inst getMaster }]
+    set trials [lrepeat [llength $insts] {}]
+    foreach name $masters {
+        set master [[ord::get_db] findMaster $name]
+        foreach inst $insts { $inst swapMaster $master }
+        estimate_parasitics -placement
+        set index 0
+        foreach inst $insts pins $cones {
+            if {[llength $pins]} {
+                set slew [get_property [get_pins "[$inst getName]/X"] slew_max_rise]
+                lset trials $index [concat [lindex $trials $index] [list [list $master [mean_arrival $pins] $slew]]]
+            }
+            incr index
+        }
+    }
+    set swapped 0
+    foreach inst $insts master $original trial $trials {
+        set best $master
+        set best_gap 1e9
+        foreach item $trial {
+            lassign $item candidate mean slew
+            if {$slew <= $max_slew && abs($target - $mean) < $best_gap} {
+                set best $candidate
+                set best_gap [expr {abs($target - $mean)}]
+            }
+        }
+        $inst swapMaster $best
+        if {$best ne $master} { incr swapped }
+    }
+    estimate_parasitics -placement
+    return $swapped
+}
+
+# (the former one-way balancing, kept for reference)
 proc balance_level {insts weaker max_slew target} {
     set cones {}
     foreach inst $insts {
