@@ -109,10 +109,14 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
     }
     lset tap_inputs $tap $inputs
 }
-# Second level: at the two nodes a quarter of the width in from each edge,
-# buffers with a run of their own to one tap each (290 or 870 um), as many as
-# keep each net under 0.23 pF with its run, the tap buffers dealt out evenly.
-set sides [list [expr {$core_x0 + $core_width / 4}] [expr {$core_x0 + 3 * $core_width / 4}]]
+# Second level: at two nodes, 0.225 of the width out from the centre, buffers
+# with a run of their own to one tap each (170 to 990 um), as many as keep
+# each net under 0.23 pF with its run, the tap buffers dealt out evenly. The
+# nodes stand a little inside the quarter points so that the first level's
+# arms are short enough to carry five pins each, and the heavy middle taps
+# have the shorter runs.
+set centre_x [expr {$core_x0 + $core_width / 2}]
+set sides [list [expr {$centre_x - 0.225 * $core_width}] [expr {$centre_x + 0.225 * $core_width}]]
 set side_inputs {{} {}}
 for {set tap 0} {$tap < $tap_count} {incr tap} {
     set side [expr {$tap < $tap_count / 2 ? 0 : 1}]
@@ -122,15 +126,14 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
     lset side_inputs $side [concat [lindex $side_inputs $side] $inputs]
 }
 # First level: buffers out from the centre on each side, each with an arm of
-# its own to the node. Standing a ninth of the way out to the node keeps both
-# the root net (drop and offsets) and the arms near 0.25 pF.
-set centre_x [expr {$core_x0 + $core_width / 2}]
-set offset [expr {$core_width / 36}]
+# its own to the node. Standing W/48 out keeps both the root net (drop and
+# offsets) and the arms under 0.25 pF.
+set offset [expr {$core_width / 48}]
 set first_inputs {}
 foreach side {0 1} {
     set x [expr {$centre_x + ($side ? 1 : -1) * $offset}]
     set run [expr {abs([lindex $sides $side] - $x)}]
-    lappend first_inputs {*}[drive_pins clktree_0 sky130_fd_sc_hd__clkbuf_16 [lindex $side_inputs $side] $x $trunk_y $run 0.0075 $clock_wire_cap 0.255]
+    lappend first_inputs {*}[drive_pins clktree_0 sky130_fd_sc_hd__clkbuf_16 [lindex $side_inputs $side] $x $trunk_y $run 0.0075 $clock_wire_cap 0.245]
 }
 # root and drop
 set root_net [clock_buffer clkroot sky130_fd_sc_hd__clkbuf_16 $clock_net $pin_x [expr {$core_y1 - 8.0}]]
@@ -150,7 +153,7 @@ load_sdc flow
 estimate_parasitics -placement
 set buffers [dict create]
 foreach inst [$block getInsts] {
-    if {[regexp {^(clktap|clkearly|clkfeed|clkstand)_} [$inst getName] -> level]} {
+    if {[regexp {^(clktree_1|clktap|clkearly|clkfeed|clkstand)_} [$inst getName] -> level]} {
         dict lappend buffers [string map {clkearly clktap} $level] $inst
     }
 }
@@ -163,11 +166,12 @@ puts [format "cts: registers before balancing from %.3f to %.3f ns, 1%% %.3f, 10
     [arrival_quantile $registers 0] [arrival_quantile $registers 1] [arrival_quantile $registers 0.01] [arrival_quantile $registers 0.1] \
     [arrival_quantile $registers 0.5] [arrival_quantile $registers 0.9] [arrival_quantile $registers 0.99]]
 set target [arrival_quantile $registers 0.85]
-foreach {level masters max_slew} {
-    clktap {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8} 0.38
-    clkfeed {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2} 0.38
-    clkstand {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkbuf_1} 0.23
-} {
+set sizes(clktree_1) {clkbuf_16 clkbuf_8}
+set sizes(clktap) {clkbuf_16 clkbuf_8 clkbuf_4}
+set sizes(clkfeed) {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2}
+set sizes(clkstand) {clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2}
+foreach {level max_slew} {clktree_1 0.38 clktap 0.38 clkfeed 0.38 clkstand 0.23} {
+    set masters [lmap size $sizes($level) { string cat sky130_fd_sc_hd__ $size }]
     set swapped [balance_by_trial [dict get $buffers $level] $masters $max_slew $target]
     puts [format "cts: %d of %d %s buffers resized, target %.3f ns; registers from %.3f to %.3f ns, 1%% to 99%% %.3f to %.3f ns" \
         $swapped [llength [dict get $buffers $level]] $level $target [arrival_quantile $registers 0] [arrival_quantile $registers 1] \
