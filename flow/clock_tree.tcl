@@ -274,13 +274,14 @@ proc add_stand_ins {clock_net register_master macro_master max_count max_span {p
 # its centre, with about equal loads.
 proc add_feeders {tap sinks master pin_cap wire_cap part_load max_load max_span} {
     set feeders {}
-    set index 0
+    if {![info exists ::feeder_count($tap)]} { set ::feeder_count($tap) 0 }
     foreach group [balanced_split $sinks $pin_cap $wire_cap $part_load $max_load $max_span] {
+        set index $::feeder_count($tap)
+        incr ::feeder_count($tap)
         set name "clkfeed_${tap}_$index"
         move_sinks $group [clock_buffer $name $master NULL {*}[centroid $group]]
         set buffer [[ord::get_db_block] findInst $name]
         lappend feeders [list [$buffer findITerm A] {*}[centroid $group]]
-        incr index
     }
     return $feeders
 }
@@ -305,6 +306,7 @@ proc add_tap_buffers {tap tap_x tap_y loads master pin_cap wire_cap part_load ma
 # the pins dealt out in turn so that the nets carry equal counts. The names
 # continue the numbering of prefix. Returns the input pins of the buffers.
 proc drive_pins {prefix master pins x y run pin_cap wire_cap max_load} {
+    if {![llength $pins]} { return {} }
     set block [ord::get_db_block]
     set room [expr {max(1, int(floor(($max_load - $run * $wire_cap) / $pin_cap)))}]
     set count [expr {int(ceil(double([llength $pins]) / $room))}]

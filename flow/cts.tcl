@@ -101,7 +101,18 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
     set loads [lindex $tap_sinks $tap]
     set tap_x [lindex $tap_xs $tap]
     if {![llength $loads]} { fail "tap $tap has no sinks" }
-    set feeding [add_feeders $tap $loads sky130_fd_sc_hd__clkbuf_16 0.004 $clock_wire_cap 0.15 0.18 250]
+    # The stand-ins have feeders of their own: a buffer cannot be made as slow
+    # as a gate within the register slew limit, so their feeders take the
+    # difference.
+    set gates {}
+    set stands {}
+    foreach item $loads {
+        if {[string match clkstand_* [[[lindex $item 0] getInst] getName]]} { lappend stands $item } else { lappend gates $item }
+    }
+    set feeding {}
+    foreach kind [list $gates $stands] {
+        if {[llength $kind]} { lappend feeding {*}[add_feeders $tap $kind sky130_fd_sc_hd__clkbuf_16 0.004 $clock_wire_cap 0.15 0.18 250] }
+    }
     incr feeders [llength $feeding]
     set inputs [add_tap_buffers $tap $tap_x $trunk_y $feeding sky130_fd_sc_hd__clkbuf_16 0.0075 $clock_wire_cap 0.19 0.22 clktap]
     if {[llength [lindex $tap_early $tap]]} {
@@ -109,26 +120,38 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
     }
     lset tap_inputs $tap $inputs
 }
-# Second level: at two nodes, 0.225 of the width out from the centre, buffers
-# with a run of their own to one tap each (170 to 990 um), as many as keep
-# each net under 0.23 pF with its run, the tap buffers dealt out evenly. The
-# nodes stand a little inside the quarter points so that the first level's
-# arms are short enough to carry five pins each, and the heavy middle taps
-# have the shorter runs.
+# First level: buffers out from the centre on each side, each with an arm of
+# its own along the trunk line to the node 0.225 of the width out from the
+# centre. Standing W/48 out keeps both the root net (drop and offsets) and the
+# arms under 0.25 pF. Second level: buffers on the arm with a run of their
+# own to one tap each, standing as near 870 um from the tap as the arm allows
+# (755 to 990 um), so that every tap is reached over about the same wire; as
+# many as keep each net under 0.23 pF with its run, the tap buffers dealt out
+# evenly.
 set centre_x [expr {$core_x0 + $core_width / 2}]
+set offset [expr {$core_width / 48}]
 set sides [list [expr {$centre_x - 0.225 * $core_width}] [expr {$centre_x + 0.225 * $core_width}]]
 set side_inputs {{} {}}
 for {set tap 0} {$tap < $tap_count} {incr tap} {
     set side [expr {$tap < $tap_count / 2 ? 0 : 1}]
-    set node_x [lindex $sides $side]
-    set run [expr {abs([lindex $tap_xs $tap] - $node_x)}]
-    set inputs [drive_pins clktree_1 sky130_fd_sc_hd__clkbuf_16 [lindex $tap_inputs $tap] $node_x $trunk_y $run 0.0075 $clock_wire_cap 0.23]
+    set tap_x [lindex $tap_xs $tap]
+    set arm [lsort -real [list [lindex $sides $side] [expr {$centre_x + ($side ? 1 : -1) * $offset}]]]
+    # of the two points 870 um either side of the tap, the one nearer the arm,
+    # brought onto it
+    set best ""
+    foreach x [list [expr {$tap_x - 870.0}] [expr {$tap_x + 870.0}]] {
+        set on [expr {min([lindex $arm 1], max([lindex $arm 0], $x))}]
+        if {$best eq "" || abs($on - $x) < abs($best - [lindex $best_for 0])} {
+            set best $on
+            set best_for [list $x]
+        }
+    }
+    set run [expr {abs($tap_x - $best)}]
+    set inputs [drive_pins clktree_1 sky130_fd_sc_hd__clkbuf_16 [lindex $tap_inputs $tap] $best $trunk_y $run 0.0075 $clock_wire_cap 0.23]
     lset side_inputs $side [concat [lindex $side_inputs $side] $inputs]
+    puts [format "cts: tap %d at x %.0f um: %d tap buffers, %d second-level buffers at x %.0f um, run %.0f um" \
+        $tap $tap_x [llength [lindex $tap_inputs $tap]] [llength $inputs] $best $run]
 }
-# First level: buffers out from the centre on each side, each with an arm of
-# its own to the node. Standing W/48 out keeps both the root net (drop and
-# offsets) and the arms under 0.25 pF.
-set offset [expr {$core_width / 48}]
 set first_inputs {}
 foreach side {0 1} {
     set x [expr {$centre_x + ($side ? 1 : -1) * $offset}]
