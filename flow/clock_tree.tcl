@@ -98,19 +98,8 @@ proc balanced_split {items pin_cap wire_cap part_load max_load max_span {anchor 
            [balanced_split $two $pin_cap $wire_cap $part_load $max_load $max_span $anchor]
 }
 
-# Groups under max_load pF and max_span um, halved at gaps. The load estimate is
-# a Steiner length over the group's box, plus the run from the driver at anchor
-# (x y) when the driver stands apart from the group.
-proc load_split {items pin_cap wire_cap max_load max_span {anchor {}}} {
-    lassign [group_load $items $pin_cap $wire_cap $anchor] load span
-    if {[llength $items] == 1 || ($load <= $max_load && $span <= $max_span)} {
-        return [list $items]
-    }
-    lassign [halve $items] first second
-    concat [load_split $first $pin_cap $wire_cap $max_load $max_span $anchor] \
-           [load_split $second $pin_cap $wire_cap $max_load $max_span $anchor]
-}
-
+# Estimated load of a group: a Steiner length over the group's box, plus the
+# run from the driver at anchor (x y) when the driver stands apart from the group.
 proc group_load {items pin_cap wire_cap anchor} {
     set count [llength $items]
     lassign [extent $items] span_x span_y x0 y0
@@ -437,37 +426,6 @@ proc mean_arrival {pins} {
     expr {$total / max(1, $count)}
 }
 
-# Balancing by size: each buffer takes the master, of those listed (its own
-# included), that brings the mean arrival of its registers closest to the
-# target within the slew limit.
-proc balance_cells {insts masters max_slew target} {
-    set swapped 0
-    foreach inst $insts {
-        set pins [leaf_pins $inst]
-        if {![llength $pins]} continue
-        set original [$inst getMaster]
-        set best $original
-        set best_gap [expr {abs($target - [mean_arrival $pins])}]
-        set best_slew [get_property [get_pins "[$inst getName]/X"] slew_max_rise]
-        foreach name $masters {
-            set master [[ord::get_db] findMaster $name]
-            if {$master eq $original} continue
-            $inst swapMaster $master
-            set gap [expr {abs($target - [mean_arrival $pins])}]
-            set slew [get_property [get_pins "[$inst getName]/X"] slew_max_rise]
-            # a slew already over the limit may only improve
-            if {($slew <= $max_slew || $slew < $best_slew) && $gap < $best_gap - 0.005} {
-                set best $master
-                set best_gap $gap
-                set best_slew $slew
-            }
-        }
-        $inst swapMaster $best
-        if {$best ne $original} { incr swapped }
-    }
-    return $swapped
-}
-
 # Balancing by size, by trial: a cell swap leaves the placement parasitics of
 # the nets around it out of date (the arrivals read after swapMaster come out
 # up to 0.4 ns early until the next estimate), so every master of the list is
@@ -475,8 +433,22 @@ proc balance_cells {insts masters max_slew target} {
 # each buffer then takes the master whose trial brought the mean arrival of its
 # registers closest to the target within the slew limit (its own master if
 # none passes). The level is then estimated again with the chosen masters.
-proc balance_by_trial {insts masters max_slew target} {
+proc balance_by_trial {insts masters max_slew target {slew_at driver}} {
     set cones [lmap inst $insts { leaf_pins $inst }]
+    # the pins whose slew is held: the buffer's output, or (for a buffer that
+    # drives registers) the register clock pins themselves, wire included
+    set watched {}
+    foreach inst $insts {
+        if {$slew_at eq "driver"} {
+            lappend watched [list "[$inst getName]/X"]
+        } else {
+            set pins {}
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                if {![$iterm isOutputSignal]} { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+            }
+            lappend watched $pins
+        }
+    }
     set original [lmap inst $insts { $inst getMaster }]
     set trials [lrepeat [llength $insts] {}]
     foreach name $masters {
@@ -484,9 +456,10 @@ proc balance_by_trial {insts masters max_slew target} {
         foreach inst $insts { $inst swapMaster $master }
         estimate_parasitics -placement
         set index 0
-        foreach inst $insts pins $cones {
+        foreach inst $insts pins $cones held $watched {
             if {[llength $pins]} {
-                set slew [get_property [get_pins "[$inst getName]/X"] slew_max_rise]
+                set slew 0.0
+                foreach pin $held { set slew [expr {max($slew, [get_property [get_pins $pin] slew_max_rise])}] }
                 lset trials $index [concat [lindex $trials $index] [list [list $master [mean_arrival $pins] $slew]]]
             }
             incr index
@@ -507,35 +480,6 @@ proc balance_by_trial {insts masters max_slew target} {
         if {$best ne $master} { incr swapped }
     }
     estimate_parasitics -placement
-    return $swapped
-}
-
-# (the former one-way balancing, kept for reference)
-proc balance_level {insts weaker max_slew target} {
-    set cones {}
-    foreach inst $insts {
-        set pins [leaf_pins $inst]
-        lappend cones [list $inst $pins [mean_arrival $pins]]
-    }
-    set swapped 0
-    foreach cone $cones {
-        lassign $cone inst pins arrival
-        if {$arrival > $target - 0.04} continue
-        set original [$inst getMaster]
-        set best $original
-        set best_gap [expr {$target - $arrival}]
-        foreach name $weaker {
-            $inst swapMaster [[ord::get_db] findMaster $name]
-            set trial [mean_arrival $pins]
-            set slew [get_property [get_pins "[$inst getName]/X"] slew_max_rise]
-            if {$slew <= $max_slew && abs($target - $trial) < $best_gap} {
-                set best [$inst getMaster]
-                set best_gap [expr {abs($target - $trial)}]
-            }
-        }
-        $inst swapMaster $best
-        if {$best ne $original} { incr swapped }
-    }
     return $swapped
 }
 

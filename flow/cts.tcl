@@ -28,11 +28,12 @@ set clock_net [$block findNet core_clk]
 
 # leaf gates and stand-ins
 # About 15 registers and 90 um of wire keep a leaf under 45 fF, which a
-# sdlclkp_4 drives at 0.23 ns at ss (150 ps at tt); the load bound catches the
-# clusters of 15 wide registers that would pass 45 fF.
+# sdlclkp_4 drives at 0.24 ns at ss (146 ps at tt); the load bound catches the
+# clusters of 15 registers that would pass 45 fF. The estimate reads up to
+# 1.1 times low against the placement parasitics, so it is held to 40 fF.
 set clock_wire_cap 0.000213
-set clones [clone_leaf_gates 15 90 0.0020 $clock_wire_cap 0.045]
-set stand_ins [add_stand_ins $clock_net sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 15 90 0.0020 $clock_wire_cap 0.045]
+set clones [clone_leaf_gates 15 90 0.0020 $clock_wire_cap 0.040]
+set stand_ins [add_stand_ins $clock_net sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_4 15 90 0.0020 $clock_wire_cap 0.040]
 puts "cts: $clones gate clones, $stand_ins stand-ins"
 
 # sinks of the distribution
@@ -193,9 +194,13 @@ set sizes(clktree_1) {clkbuf_16 clkbuf_8}
 set sizes(clktap) {clkbuf_16 clkbuf_8 clkbuf_4}
 set sizes(clkfeed) {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2}
 set sizes(clkstand) {clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2}
-foreach {level max_slew} {clktree_1 0.38 clktap 0.38 clkfeed 0.38 clkstand 0.23} {
+# The stand-ins are held to 0.21 ns at the register (and SRAM) clock pins at ss:
+# the slowest of their cells (clkdlybuf4s18_2) has only 1.44 to 1.49 times its
+# tt slew at ss, so 0.21 keeps the pins under 150 ps at tt (0.22 let seven
+# pins reach 153 ps).
+foreach {level max_slew slew_at} {clktree_1 0.38 driver clktap 0.38 driver clkfeed 0.38 driver clkstand 0.21 sinks} {
     set masters [lmap size $sizes($level) { string cat sky130_fd_sc_hd__ $size }]
-    set swapped [balance_by_trial [dict get $buffers $level] $masters $max_slew $target]
+    set swapped [balance_by_trial [dict get $buffers $level] $masters $max_slew $target $slew_at]
     puts [format "cts: %d of %d %s buffers resized, target %.3f ns; registers from %.3f to %.3f ns, 1%% to 99%% %.3f to %.3f ns" \
         $swapped [llength [dict get $buffers $level]] $level $target [arrival_quantile $registers 0] [arrival_quantile $registers 1] \
         [arrival_quantile $registers 0.01] [arrival_quantile $registers 0.99]]
