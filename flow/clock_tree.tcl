@@ -483,6 +483,54 @@ proc balance_by_trial {insts masters max_slew target {slew_at driver}} {
     return $swapped
 }
 
+# Slew at a tree buffer: at its output, or (slew_at sinks) the worst of the
+# clock pins that it drives
+proc buffer_slew {inst slew_at} {
+    if {$slew_at eq "driver"} {
+        return [get_property [get_pins "[$inst getName]/X"] slew_max_rise]
+    }
+    set slew 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    return $slew
+}
+
+# The trials size a whole level at once, so once the sizes are mixed a few
+# buffers see other input slews and loads than in their trial and end over
+# the limit. Each of those takes the next stronger cell; the parasitics are
+# estimated again before every round. levels: {insts max_slew slew_at} ...
+proc slew_cleanup {levels} {
+    set stronger [dict create \
+        sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 \
+        sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
+        sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_4 \
+        sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkbuf_4 \
+        sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_4 \
+        sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
+        sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]
+    set total 0
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set over {}
+        foreach {insts max_slew slew_at} $levels {
+            foreach inst $insts {
+                set name [[$inst getMaster] getName]
+                if {[dict exists $stronger $name] && [buffer_slew $inst $slew_at] > $max_slew} {
+                    lappend over $inst [dict get $stronger $name]
+                }
+            }
+        }
+        if {![llength $over]} break
+        foreach {inst master} $over { $inst swapMaster [[ord::get_db] findMaster $master] }
+        incr total [expr {[llength $over] / 2}]
+    }
+    estimate_parasitics -placement
+    return $total
+}
+
 proc arrival_quantile {pins fraction} {
     set arrivals {}
     foreach pin $pins {

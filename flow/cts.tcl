@@ -205,6 +205,11 @@ foreach {level max_slew slew_at} {clktree_1 0.38 driver clktap 0.38 driver clkfe
         $swapped [llength [dict get $buffers $level]] $level $target [arrival_quantile $registers 0] [arrival_quantile $registers 1] \
         [arrival_quantile $registers 0.01] [arrival_quantile $registers 0.99]]
 }
+set levels {}
+foreach {level max_slew slew_at} {clktree_1 0.38 driver clktap 0.38 driver clkfeed 0.38 driver clkstand 0.21 sinks} {
+    lappend levels [dict get $buffers $level] $max_slew $slew_at
+}
+puts "cts: [slew_cleanup $levels] buffers made stronger for slew"
 puts [format "cts: registers from %.3f to %.3f ns, 1%% to 99%% %.3f to %.3f ns" \
     [arrival_quantile $registers 0] [arrival_quantile $registers 1] [arrival_quantile $registers 0.01] [arrival_quantile $registers 0.99]]
 detailed_placement -max_displacement {1000 600}
