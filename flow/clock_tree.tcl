@@ -170,6 +170,7 @@ proc clone_leaf_gates {max_count max_span {pin_cap 0.0} {wire_cap 0.0} {max_load
         if {[string match *u_clock_reset*u_cfg_out_gate* [$gate getName]]} continue
         set out [[$gate findITerm GCLK] getNet]
         if {$out eq "NULL"} continue
+        $out setSigType CLOCK
         set gate_sinks {}
         set register_sinks {}
         foreach iterm [$out getITerms] {

@@ -8,6 +8,11 @@ read_db $result_dir/6_2_hold.odb
 set ::clock_tree_built 1
 load_timing ss_100C_1v60 flow
 
+# The antenna repair's diodes and the repair's buffers keep a site clear beside
+# every tie cell, as legalisation did before (the kit's npc.2 rule). Without
+# it, diodes stood beside three SRAM tie cells in r16.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
 # Horizontal tracks through the centre of the band are the scarce resource: the
 # lane buses run along it. With 0.45 and 0.1 on met1 and met3 the router kept
 # 18,354 edges of overflow (r04); 0.3 and 0.25 on met1 and met2 left 25 (r07),
@@ -93,7 +98,6 @@ estimate_parasitics -global_routing
 report_timing_summary "global route before repair" $report_dir/grt_repair.rpt
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing

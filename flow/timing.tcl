@@ -47,21 +47,23 @@ proc is_clock_cell {master_name} {
     return [regexp {__(clkbuf|clkinv|clkdlybuf|buf|inv)_} $master_name]
 }
 
-# Clock nets that drive only buffers: the trunk of the tree, from the root to the
-# inputs of the gate-feeding buffers. The nets below it drive the clock gates,
-# the stand-ins of ungated registers and SRAMs, and the registers.
+# The trunk of the tree: the clock port's net and the nets of the root, the two
+# levels and the tap buffers, which end at the inputs of the gate-feeding
+# buffers. The trunk was once every clock net that drives only buffers, which
+# also took in the stand-ins' feeders and lost a tap net whenever balancing gave
+# it a delay cell (clkdlybuf4s*), so it is found by the builder's names.
 proc clock_trunk_nets {} {
     set trunk {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
-        set loads 0
-        set leaf 0
+        set driver ""
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            incr loads
-            if {![is_clock_cell [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
+            if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
         }
-        if {$loads > 0 && !$leaf} { lappend trunk $net }
+        if {[regexp {^(clkroot|clktree_\d+_\d+|clktap_\d+_\d+)$} $driver]
+            || ($driver eq "" && [$net getName] eq "core_clk")} {
+            lappend trunk $net
+        }
     }
     return $trunk
 }

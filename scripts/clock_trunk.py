@@ -1,6 +1,6 @@
 """Clock trunk wiring by layer and width, from a routed database.
 
-The trunk is every clock net that drives only clock buffers.
+The trunk is the clock port's net and the nets of the root, H-tree and tap buffers.
 Run with: openroad -python -exit scripts/clock_trunk.py DB REPORT
 """
 import re
@@ -12,7 +12,7 @@ from openroad import Design, Tech
 TRUNK_LAYERS = {"met3", "met4"}
 TRUNK_WIDTH_UM = 0.6
 PIN_STUB_UM = 5.0
-CLOCK_CELL = re.compile(r"__(clkbuf|clkinv|clkdlybuf|buf|inv)_")
+TRUNK_DRIVER = re.compile(r"^(clkroot|clktree_\d+_\d+|clktap_\d+_\d+)$")
 
 
 def fail(message):
@@ -24,8 +24,8 @@ def trunk_nets(block):
     for net in block.getNets():
         if net.getSigType() != "CLOCK":
             continue
-        loads = [iterm for iterm in net.getITerms() if not iterm.isOutputSignal()]
-        if loads and all(CLOCK_CELL.search(iterm.getInst().getMaster().getName()) for iterm in loads):
+        drivers = [iterm.getInst().getName() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if any(TRUNK_DRIVER.match(name) for name in drivers) or (not drivers and net.getName() == "core_clk"):
             yield net
 
 
