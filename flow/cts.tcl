@@ -1,7 +1,7 @@
 # Clock tree: root at the north-centre pin, a met4 drop to the middle of the band,
-# an H-tree of three levels along the band to eight taps, tap buffers, gate-feeding
-# buffers, and the leaf gates with the stand-ins of ungated sinks. Then setup
-# repair at ss with the tree built.
+# two levels along the band to eight taps, tap buffers, gate-feeding buffers,
+# and the leaf gates with the stand-ins of ungated sinks: six stages to every
+# sink. Then setup repair at ss with the tree built.
 
 source flow/settings.tcl
 source flow/timing.tcl
@@ -15,15 +15,18 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_net [$block findNet core_clk]
 
 # leaf gates and stand-ins
-# About 15 registers and 100 um of wire keep a leaf under 45 fF, which a
-# sdlclkp_4 drives at 0.23 ns at ss (150 ps at tt).
-set clones [clone_leaf_gates 15 90]
-set stand_ins [add_stand_ins $clock_net sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_1 15 90]
+# About 15 registers and 90 um of wire keep a leaf under 45 fF, which a
+# sdlclkp_4 drives at 0.24 ns at ss (146 ps at tt); the load bound catches the
+# clusters of 15 registers that would pass 45 fF. The estimate reads up to
+# 1.1 times low against the placement parasitics, so it is held to 40 fF.
+set clock_wire_cap 0.000213
+set clones [clone_leaf_gates 15 90 0.0020 $clock_wire_cap 0.040]
+set stand_ins [add_stand_ins $clock_net sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_4 15 90 0.0020 $clock_wire_cap 0.040]
 puts "cts: $clones gate clones, $stand_ins stand-ins"
 
 # sinks of the distribution
-# A cfg_clk gate clone that drives other gates is one gate deeper, so it hangs
-# on a tap buffer, a feeder's delay ahead of the other gates.
+# A cfg_clk gate clone that drives other gates is one gate deeper, so it stands
+# in for a feeder: it hangs on a tap-level buffer of its own (clkearly).
 set sinks {}
 set early {}
 foreach iterm [$clock_net getITerms] {
@@ -59,59 +62,97 @@ set trunk_y [expr {($band_low + $band_high) / 2}]
 set pin_box [[$block findBTerm core_clk] getBBox]
 set pin_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
 
-# root and drop
-set root_net [clock_buffer clkroot sky130_fd_sc_hd__clkbuf_16 $clock_net $pin_x [expr {$core_y1 - 8.0}]]
-
-# H-tree: each node has one clkbuf_16 for each branch. The first level's
-# buffers stand an eighth of their arm out from the centre, so that neither the
-# drop nor an arm of 1,160 um passes the clock slew limit.
-set nodes [list [list $root_net [expr {$core_x0 + $core_width / 2}]]]
-for {set level 0} {$level < 3} {incr level} {
-    set reach [expr {$core_width / pow(2, $level + 2)}]
-    set next {}
-    set index 0
-    foreach node $nodes {
-        lassign $node net x
-        foreach side {-1 1} {
-            set buffer_x [expr {$level == 0 ? $x + $side * $reach / 8 : $x}]
-            set out [clock_buffer "clktree_${level}_$index" sky130_fd_sc_hd__clkbuf_16 $net $buffer_x $trunk_y]
-            lappend next [list $out [expr {$x + $side * $reach}]]
-            incr index
-        }
-    }
-    set nodes $next
-}
-set taps [lsort -real -index 1 $nodes]
-
-# taps: each serves one eighth of the band
-set region [expr {$core_width / [llength $taps]}]
-set tap_sinks [lrepeat [llength $taps] {}]
-set tap_early [lrepeat [llength $taps] {}]
+# Every sink sees the same six stages: root, first level, second level (one
+# group of buffers for each tap), tap buffer, gate-feeding buffer (or a cfg_clk
+# gate that drives gates), leaf gate or stand-in. The tree is built from the
+# leaves up, so that each level is sized to the loads below it, and each
+# level's nets are given about equal loads.
+#
+# Eight taps on the trunk line, each serving one eighth of the core width over
+# its full height.
+set tap_count 8
+set region [expr {$core_width / $tap_count}]
+set tap_xs {}
+for {set tap 0} {$tap < $tap_count} {incr tap} { lappend tap_xs [expr {$core_x0 + $region * ($tap + 0.5)}] }
+set tap_sinks [lrepeat $tap_count {}]
+set tap_early [lrepeat $tap_count {}]
 foreach kind {sinks early} {
     foreach item [set $kind] {
-        set tap [expr {min([llength $taps] - 1, max(0, int(([lindex $item 1] - $core_x0) / $region)))}]
+        set tap [expr {min($tap_count - 1, max(0, int(([lindex $item 1] - $core_x0) / $region)))}]
         lset tap_$kind $tap [concat [lindex [set tap_$kind] $tap] [list $item]]
     }
 }
-# Tap buffers and feeders are grouped to about equal loads, under the 0.25 pF
-# at which a clkbuf_16 reaches the clock slew limit at ss.
-set clock_wire_cap 0.000213
-set tap_load 0.20
-set feeder_load 0.18
+# Feeders: groups of about 0.15 pF, under 0.18 pF and 250 um. Tap buffers:
+# groups of feeders of about 0.19 pF with the run from the tap, under 0.22 pF.
 set feeders 0
-set tap_buffers 0
-for {set tap 0} {$tap < [llength $taps]} {incr tap} {
-    lassign [lindex $taps $tap] tap_net tap_x
+set tap_inputs [lrepeat $tap_count {}]
+for {set tap 0} {$tap < $tap_count} {incr tap} {
     set loads [lindex $tap_sinks $tap]
+    set tap_x [lindex $tap_xs $tap]
     if {![llength $loads]} { fail "tap $tap has no sinks" }
-    set feeding [add_feeders $tap $loads sky130_fd_sc_hd__clkbuf_16 0.004 $clock_wire_cap $feeder_load 250]
-    incr feeders [llength $feeding]
-    incr tap_buffers [add_tap_buffers $tap $tap_net $tap_x $trunk_y $feeding sky130_fd_sc_hd__clkbuf_16 0.0075 $clock_wire_cap $tap_load clktap]
-    if {[llength [lindex $tap_early $tap]]} {
-        incr tap_buffers [add_tap_buffers $tap $tap_net $tap_x $trunk_y [lindex $tap_early $tap] sky130_fd_sc_hd__clkbuf_16 0.004 $clock_wire_cap $feeder_load clkearly]
+    # The stand-ins have feeders of their own: a buffer cannot be made as slow
+    # as a gate within the register slew limit, so their feeders take the
+    # difference.
+    set gates {}
+    set stands {}
+    foreach item $loads {
+        if {[string match clkstand_* [[[lindex $item 0] getInst] getName]]} { lappend stands $item } else { lappend gates $item }
     }
+    set feeding {}
+    foreach kind [list $gates $stands] {
+        if {[llength $kind]} { lappend feeding {*}[add_feeders $tap $kind sky130_fd_sc_hd__clkbuf_16 0.004 $clock_wire_cap 0.15 0.18 250] }
+    }
+    incr feeders [llength $feeding]
+    set inputs [add_tap_buffers $tap $tap_x $trunk_y $feeding sky130_fd_sc_hd__clkbuf_16 0.0075 $clock_wire_cap 0.19 0.22 clktap]
+    if {[llength [lindex $tap_early $tap]]} {
+        lappend inputs {*}[add_tap_buffers $tap $tap_x $trunk_y [lindex $tap_early $tap] sky130_fd_sc_hd__clkbuf_16 0.004 $clock_wire_cap 0.15 0.18 clkearly]
+    }
+    lset tap_inputs $tap $inputs
 }
-puts "cts: trunk at y [format %.1f $trunk_y] um, [llength $taps] taps, $tap_buffers tap buffers, $feeders feeders"
+# First level: buffers out from the centre on each side, each with an arm of
+# its own along the trunk line to the node 0.225 of the width out from the
+# centre. Standing W/48 out keeps both the root net (drop and offsets) and the
+# arms under 0.25 pF. Second level: buffers on the arm with a run of their
+# own to one tap each, standing as near 870 um from the tap as the arm allows
+# (755 to 990 um), so that every tap is reached over about the same wire; as
+# many as keep each net under 0.23 pF with its run, the tap buffers dealt out
+# evenly.
+set centre_x [expr {$core_x0 + $core_width / 2}]
+set offset [expr {$core_width / 48}]
+set sides [list [expr {$centre_x - 0.225 * $core_width}] [expr {$centre_x + 0.225 * $core_width}]]
+set side_inputs {{} {}}
+for {set tap 0} {$tap < $tap_count} {incr tap} {
+    set side [expr {$tap < $tap_count / 2 ? 0 : 1}]
+    set tap_x [lindex $tap_xs $tap]
+    set arm [lsort -real [list [lindex $sides $side] [expr {$centre_x + ($side ? 1 : -1) * $offset}]]]
+    # of the two points 870 um either side of the tap, the one nearer the arm,
+    # brought onto it
+    set best ""
+    foreach x [list [expr {$tap_x - 870.0}] [expr {$tap_x + 870.0}]] {
+        set on [expr {min([lindex $arm 1], max([lindex $arm 0], $x))}]
+        if {$best eq "" || abs($on - $x) < abs($best - [lindex $best_for 0])} {
+            set best $on
+            set best_for [list $x]
+        }
+    }
+    set run [expr {abs($tap_x - $best)}]
+    set inputs [drive_pins clktree_1 sky130_fd_sc_hd__clkbuf_16 [lindex $tap_inputs $tap] $best $trunk_y $run 0.0075 $clock_wire_cap 0.23]
+    lset side_inputs $side [concat [lindex $side_inputs $side] $inputs]
+    puts [format "cts: tap %d at x %.0f um: %d tap buffers, %d second-level buffers at x %.0f um, run %.0f um" \
+        $tap $tap_x [llength [lindex $tap_inputs $tap]] [llength $inputs] $best $run]
+}
+set first_inputs {}
+foreach side {0 1} {
+    set x [expr {$centre_x + ($side ? 1 : -1) * $offset}]
+    set run [expr {abs([lindex $sides $side] - $x)}]
+    lappend first_inputs {*}[drive_pins clktree_0 sky130_fd_sc_hd__clkbuf_16 [lindex $side_inputs $side] $x $trunk_y $run 0.0075 $clock_wire_cap 0.245]
+}
+# root and drop
+set root_net [clock_buffer clkroot sky130_fd_sc_hd__clkbuf_16 $clock_net $pin_x [expr {$core_y1 - 8.0}]]
+foreach pin $first_inputs { $pin connect $root_net }
+set tap_buffers 0
+foreach inputs $tap_inputs { incr tap_buffers [llength $inputs] }
+puts "cts: trunk at y [format %.1f $trunk_y] um, [llength $first_inputs] first-level buffers, [llength [concat {*}$side_inputs]] second-level, $tap_buffers tap buffers, $feeders feeders"
 
 # legalise the tree with the cells around it
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -124,22 +165,39 @@ load_sdc flow
 estimate_parasitics -placement
 set buffers [dict create]
 foreach inst [$block getInsts] {
-    if {[regexp {^(clktap|clkearly|clkfeed|clkstand)_} [$inst getName] -> level]} {
+    if {[regexp {^(clktree_1|clktap|clkearly|clkfeed|clkstand)_} [$inst getName] -> level]} {
         dict lappend buffers [string map {clkearly clktap} $level] $inst
     }
 }
-# The target is the third quartile of all register arrivals, so that the early
-# quarter is brought up without raising the insertion delay.
+# Each level in turn, from the top, takes the size that brings its registers
+# closest to one target, so that the level below corrects what remains. The
+# target is high in the distribution, since a buffer can be made slower, not
+# faster: the late end stays where it is and the early part comes up.
 set registers [leaf_pins [$block findInst clkroot]]
-set target [arrival_quantile $registers 0.75]
-foreach {level weaker max_slew} {
-    clktap {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4} 0.38
-    clkfeed {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4} 0.38
-    clkstand {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1} 0.23
-} {
-    set swapped [balance_level [dict get $buffers $level] $weaker $max_slew $target]
-    puts [format "cts: %d of %d %s buffers made weaker, target %.3f ns" $swapped [llength [dict get $buffers $level]] $level $target]
+puts [format "cts: registers before balancing from %.3f to %.3f ns, 1%% %.3f, 10%% %.3f, median %.3f, 90%% %.3f, 99%% %.3f" \
+    [arrival_quantile $registers 0] [arrival_quantile $registers 1] [arrival_quantile $registers 0.01] [arrival_quantile $registers 0.1] \
+    [arrival_quantile $registers 0.5] [arrival_quantile $registers 0.9] [arrival_quantile $registers 0.99]]
+set target [arrival_quantile $registers 0.85]
+set sizes(clktree_1) {clkbuf_16 clkbuf_8}
+set sizes(clktap) {clkbuf_16 clkbuf_8 clkbuf_4}
+set sizes(clkfeed) {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2}
+set sizes(clkstand) {clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2}
+# The stand-ins are held to 0.21 ns at the register (and SRAM) clock pins at ss:
+# the slowest of their cells (clkdlybuf4s18_2) has only 1.44 to 1.49 times its
+# tt slew at ss, so 0.21 keeps the pins under 150 ps at tt (0.22 let seven
+# pins reach 153 ps).
+foreach {level max_slew slew_at} {clktree_1 0.38 driver clktap 0.38 driver clkfeed 0.38 driver clkstand 0.21 sinks} {
+    set masters [lmap size $sizes($level) { string cat sky130_fd_sc_hd__ $size }]
+    set swapped [balance_by_trial [dict get $buffers $level] $masters $max_slew $target $slew_at]
+    puts [format "cts: %d of %d %s buffers resized, target %.3f ns; registers from %.3f to %.3f ns, 1%% to 99%% %.3f to %.3f ns" \
+        $swapped [llength [dict get $buffers $level]] $level $target [arrival_quantile $registers 0] [arrival_quantile $registers 1] \
+        [arrival_quantile $registers 0.01] [arrival_quantile $registers 0.99]]
 }
+set levels {}
+foreach {level max_slew slew_at} {clktree_1 0.38 driver clktap 0.38 driver clkfeed 0.38 driver clkstand 0.21 sinks} {
+    lappend levels [dict get $buffers $level] $max_slew $slew_at
+}
+puts "cts: [slew_cleanup $levels] buffers made stronger for slew"
 puts [format "cts: registers from %.3f to %.3f ns, 1%% to 99%% %.3f to %.3f ns" \
     [arrival_quantile $registers 0] [arrival_quantile $registers 1] [arrival_quantile $registers 0.01] [arrival_quantile $registers 0.99]]
 detailed_placement -max_displacement {1000 600}
