@@ -29,29 +29,65 @@ proc extent {items} {
          [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys]
 }
 
-# groups of at most max_count sinks within max_span um (width plus height)
-proc cluster_split {items max_count max_span} {
+# groups of at most max_count sinks within max_span um (width plus height), and
+# under max_load pF when a load bound is given (pin_cap for each sink plus the
+# estimated wire)
+proc cluster_split {items max_count max_span {pin_cap 0.0} {wire_cap 0.0} {max_load 0.0}} {
     lassign [extent $items] span_x span_y
-    if {[llength $items] == 1 || ([llength $items] <= $max_count && $span_x + $span_y <= $max_span)} {
+    set fits [expr {[llength $items] <= $max_count && $span_x + $span_y <= $max_span}]
+    if {$fits && $max_load > 0.0} {
+        set fits [expr {[lindex [group_load $items $pin_cap $wire_cap {}] 0] <= $max_load}]
+    }
+    if {[llength $items] == 1 || $fits} {
         return [list $items]
     }
     lassign [halve $items] first second
-    concat [cluster_split $first $max_count $max_span] [cluster_split $second $max_count $max_span]
+    concat [cluster_split $first $max_count $max_span $pin_cap $wire_cap $max_load] \
+           [cluster_split $second $max_count $max_span $pin_cap $wire_cap $max_load]
 }
 
-# Groups under max_load pF and max_span um, halved at gaps. The load estimate is
-# a Steiner length over the group's box, plus the run from the driver at anchor
-# (x y) when the driver stands apart from the group.
-proc load_split {items pin_cap wire_cap max_load max_span {anchor {}}} {
+# A group cut in two along its longer side, the first part holding about share
+# of the sinks, at the widest gap between neighbours near that point.
+proc cut_share {items share} {
+    set count [llength $items]
+    lassign [extent $items] span_x span_y
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set at [expr {max(1, min($count - 1, int(round($share * $count))))}]
+    set window [expr {int(0.08 * $count)}]
+    set low [expr {max(1, $at - $window)}]
+    set high [expr {min($count - 1, $at + $window)}]
+    set cut $at
+    set widest -1.0
+    for {set index $low} {$index <= $high} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]
+}
+
+# Groups of about equal estimated load: a group over max_load or max_span is
+# cut into as many parts as its load holds part_load, in proportion to the
+# parts on each side, so that the groups end about equal instead of halving
+# down to whatever remains. The load counts the run from a driver at anchor.
+proc balanced_split {items pin_cap wire_cap part_load max_load max_span {anchor {}}} {
     lassign [group_load $items $pin_cap $wire_cap $anchor] load span
-    if {[llength $items] == 1 || ($load <= $max_load && $span <= $max_span)} {
+    set count [llength $items]
+    if {$count == 1 || ($load <= $max_load && $span <= $max_span)} {
         return [list $items]
     }
-    lassign [halve $items] first second
-    concat [load_split $first $pin_cap $wire_cap $max_load $max_span $anchor] \
-           [load_split $second $pin_cap $wire_cap $max_load $max_span $anchor]
+    set parts [expr {min($count, max(2, int(ceil($load / $part_load))))}]
+    set first [expr {$parts / 2}]
+    lassign [cut_share $items [expr {double($first) / $parts}]] one two
+    concat [balanced_split $one $pin_cap $wire_cap $part_load $max_load $max_span $anchor] \
+           [balanced_split $two $pin_cap $wire_cap $part_load $max_load $max_span $anchor]
 }
 
+# Estimated load of a group: a Steiner length over the group's box, plus the
+# run from the driver at anchor (x y) when the driver stands apart from the group.
 proc group_load {items pin_cap wire_cap anchor} {
     set count [llength $items]
     lassign [extent $items] span_x span_y x0 y0
@@ -114,7 +150,7 @@ proc move_sinks {items net} {
 # Every clock gate becomes sdlclkp_4, and each is cloned once for every further
 # group of nearby sinks. Gates that drive other gates are grouped apart from
 # those that drive registers. The gate that forwards cfg_clk_out keeps its port.
-proc clone_leaf_gates {max_count max_span} {
+proc clone_leaf_gates {max_count max_span {pin_cap 0.0} {wire_cap 0.0} {max_load 0.0}} {
     set block [ord::get_db_block]
     set strong [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
     # gates behind other gates first, so that their clones are counted
@@ -145,8 +181,10 @@ proc clone_leaf_gates {max_count max_span} {
             }
         }
         set groups {}
-        if {[llength $register_sinks]} { lappend groups {*}[cluster_split $register_sinks $max_count $max_span] }
-        if {[llength $gate_sinks]} { lappend groups {*}[cluster_split $gate_sinks 8 400] }
+        if {[llength $register_sinks]} { lappend groups {*}[cluster_split $register_sinks $max_count $max_span $pin_cap $wire_cap $max_load] }
+        # A gate that drives gates stands at the feeder level, so it gets a
+        # feeder's load: at most four gates within 200 um.
+        if {[llength $gate_sinks]} { lappend groups {*}[cluster_split $gate_sinks 4 200] }
         place_at $gate {*}[centroid [lindex $groups 0]]
         set index 0
         foreach group [lrange $groups 1 end] {
@@ -171,7 +209,7 @@ proc clone_leaf_gates {max_count max_span} {
 # Registers and SRAMs on the clock port itself get a buffer of their own at the
 # level of the leaf gates, one for each group of nearby registers and one for
 # each SRAM, so that they see about a gate's delay like every other sink.
-proc add_stand_ins {clock_net register_master macro_master max_count max_span} {
+proc add_stand_ins {clock_net register_master macro_master max_count max_span {pin_cap 0.0} {wire_cap 0.0} {max_load 0.0}} {
     set registers {}
     set macros {}
     foreach iterm [$clock_net getITerms] {
@@ -184,13 +222,25 @@ proc add_stand_ins {clock_net register_master macro_master max_count max_span} {
         }
     }
     set index 0
-    foreach group [cluster_split $registers $max_count $max_span] {
+    foreach group [cluster_split $registers $max_count $max_span $pin_cap $wire_cap $max_load] {
         set net [clock_buffer "clkstand_$index" $register_master $clock_net {*}[centroid $group]]
         move_sinks $group $net
         incr index
     }
+    # The SRAM clock pin lies inside the macro outline, 42 um from the edge
+    # that faces the band: its stand-in stands just outside that edge.
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set core [[ord::get_db_block] getCoreArea]
+    set middle [expr {double([$core yMin] + [$core yMax]) / 2 / $dbu}]
     foreach item $macros {
-        set net [clock_buffer "clkstand_$index" $macro_master $clock_net {*}[centroid [list $item]]]
+        lassign $item iterm x y
+        set box [[$iterm getInst] getBBox]
+        if {$y > $middle} {
+            set y [expr {double([$box yMin]) / $dbu - 6.0}]
+        } else {
+            set y [expr {double([$box yMax]) / $dbu + 3.0}]
+        }
+        set net [clock_buffer "clkstand_$index" $macro_master $clock_net [expr {$x + 4.0}] $y]
         move_sinks [list $item] $net
         incr index
     }
@@ -199,28 +249,85 @@ proc add_stand_ins {clock_net register_master macro_master max_count max_span} {
 
 # Gate-feeding buffers: each group of nearby sinks of one tap gets a clkbuf_16 at
 # its centre, with about equal loads.
-proc add_feeders {tap sinks master pin_cap wire_cap max_load max_span} {
+proc add_feeders {tap sinks master pin_cap wire_cap part_load max_load max_span} {
     set feeders {}
-    set index 0
-    foreach group [load_split $sinks $pin_cap $wire_cap $max_load $max_span] {
+    if {![info exists ::feeder_count($tap)]} { set ::feeder_count($tap) 0 }
+    foreach group [balanced_split $sinks $pin_cap $wire_cap $part_load $max_load $max_span] {
+        set index $::feeder_count($tap)
+        incr ::feeder_count($tap)
         set name "clkfeed_${tap}_$index"
         move_sinks $group [clock_buffer $name $master NULL {*}[centroid $group]]
         set buffer [[ord::get_db_block] findInst $name]
         lappend feeders [list [$buffer findITerm A] {*}[centroid $group]]
-        incr index
     }
     return $feeders
 }
 
 # Tap buffers: at each tap, one clkbuf_16 for every group of feeders (or early
-# gates) whose load, with the run from the tap, stays under max_load.
-proc add_tap_buffers {tap tap_net tap_x tap_y loads master pin_cap wire_cap max_load prefix} {
+# gates), the groups of about equal load with the run from the tap, under
+# max_load. Returns the input pins of the new buffers, not yet connected.
+proc add_tap_buffers {tap tap_x tap_y loads master pin_cap wire_cap part_load max_load prefix} {
     set index 0
-    foreach group [load_split $loads $pin_cap $wire_cap $max_load 100000 [list $tap_x $tap_y]] {
-        move_sinks $group [clock_buffer "${prefix}_${tap}_$index" $master $tap_net $tap_x $tap_y]
+    set inputs {}
+    foreach group [balanced_split $loads $pin_cap $wire_cap $part_load $max_load 100000 [list $tap_x $tap_y]] {
+        set name "${prefix}_${tap}_$index"
+        move_sinks $group [clock_buffer $name $master NULL $tap_x $tap_y]
+        lappend inputs [[[ord::get_db_block] findInst $name] findITerm A]
         incr index
     }
-    return $index
+    return $inputs
+}
+
+# Buffers at one point (x, y) that drive the given input pins, which lie about
+# run um away: as few as keep each net under max_load with its own run, and
+# the pins dealt out in turn so that the nets carry equal counts. The names
+# continue the numbering of prefix. Returns the input pins of the buffers.
+proc drive_pins {prefix master pins x y run pin_cap wire_cap max_load} {
+    if {![llength $pins]} { return {} }
+    set block [ord::get_db_block]
+    set room [expr {max(1, int(floor(($max_load - $run * $wire_cap) / $pin_cap)))}]
+    set count [expr {int(ceil(double([llength $pins]) / $room))}]
+    if {![info exists ::clock_buffer_count($prefix)]} { set ::clock_buffer_count($prefix) 0 }
+    set nets {}
+    set inputs {}
+    for {set index 0} {$index < $count} {incr index} {
+        set name "${prefix}_$::clock_buffer_count($prefix)"
+        incr ::clock_buffer_count($prefix)
+        lappend nets [clock_buffer $name $master NULL $x $y]
+        lappend inputs [[$block findInst $name] findITerm A]
+    }
+    set index 0
+    foreach pin $pins {
+        $pin connect [lindex $nets [expr {$index % $count}]]
+        incr index
+    }
+    return $inputs
+}
+
+# Late arrival of the rising core_clk edge at every register, latch and SRAM
+# clock pin, as scripts/clock_latency.tcl counts it: {pin arrival slew}, earliest first
+proc sink_arrivals {} {
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set pins clk0
+        } elseif {[regexp {__s?e?df} [$master getName]]} {
+            set pins CLK
+        } elseif {[regexp {__dlx} [$master getName]]} {
+            set pins {GATE GATE_N}
+        } else {
+            continue
+        }
+        foreach pin $pins {
+            if {[$inst findITerm $pin] eq "NULL"} continue
+            set name "[$inst getName]/$pin"
+            set arrival [get_property [get_pins $name] arrival_max_rise]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} { fail "$name has no clock arrival" }
+            lappend arrivals [list $name $arrival [get_property [get_pins $name] slew_max_rise]]
+        }
+    }
+    lsort -real -index 1 $arrivals
 }
 
 # Insertion delay and skew of each clock, the heaviest clock nets and the clock
@@ -228,6 +335,20 @@ proc add_tap_buffers {tap tap_net tap_x tap_y loads master pin_cap wire_cap max_
 proc report_clock_tree {file} {
     set report [open $file a]
     puts $report "clock tree at $::grade_corner"
+    # The specification's figure: the spread of the late arrival over every sink.
+    set arrivals [sink_arrivals]
+    set count [llength $arrivals]
+    lassign [lindex $arrivals 0] low_pin low
+    lassign [lindex $arrivals end] high_pin high
+    set slews [lsort -real [lmap item $arrivals { lindex $item 2 }]]
+    set line [format "every sink (%d), late arrival: insertion %.3f to %.3f ns, skew %.3f ns, 1%% to 99%% %.3f to %.3f ns, worst clock-pin slew %.3f ns (earliest %s, latest %s)" \
+        $count $low $high [expr {$high - $low}] [lindex $arrivals [expr {int(0.01 * ($count - 1))}] 1] \
+        [lindex $arrivals [expr {int(0.99 * ($count - 1))}] 1] [lindex $slews end] $low_pin $high_pin]
+    puts $report $line
+    puts "cts: $line"
+    # report_clock_latency: its lower figure is the early (min) arrival, with
+    # the early derates, so its skew adds the derate spread to the tree's
+    puts $report "report_clock_latency, early minimum against late maximum:"
     foreach clock {core_clk cfg_clk} {
         set text [sta::redirect_string_begin; report_clock_latency -clock $clock -digits 3; sta::redirect_string_end]
         set found {}
@@ -293,35 +414,109 @@ proc mean_arrival {pins} {
     expr {$total / max(1, $count)}
 }
 
-# Balancing by size: a buffer whose registers are clocked early on average is
-# swapped for a weaker one when that brings them closer to the target, within
-# the slew limit.
-proc balance_level {insts weaker max_slew target} {
-    set cones {}
+# Balancing by size, by trial: a cell swap leaves the placement parasitics of
+# the nets around it out of date (the arrivals read after swapMaster come out
+# up to 0.4 ns early until the next estimate), so every master of the list is
+# tried on the whole level at once, with the parasitics estimated again, and
+# each buffer then takes the master whose trial brought the mean arrival of its
+# registers closest to the target within the slew limit (its own master if
+# none passes). The level is then estimated again with the chosen masters.
+proc balance_by_trial {insts masters max_slew target {slew_at driver}} {
+    set cones [lmap inst $insts { leaf_pins $inst }]
+    # the pins whose slew is held: the buffer's output, or (for a buffer that
+    # drives registers) the register clock pins themselves, wire included
+    set watched {}
     foreach inst $insts {
-        set pins [leaf_pins $inst]
-        lappend cones [list $inst $pins [mean_arrival $pins]]
+        if {$slew_at eq "driver"} {
+            lappend watched [list "[$inst getName]/X"]
+        } else {
+            set pins {}
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                if {![$iterm isOutputSignal]} { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+            }
+            lappend watched $pins
+        }
+    }
+    set original [lmap inst $insts { $inst getMaster }]
+    set trials [lrepeat [llength $insts] {}]
+    foreach name $masters {
+        set master [[ord::get_db] findMaster $name]
+        foreach inst $insts { $inst swapMaster $master }
+        estimate_parasitics -placement
+        set index 0
+        foreach inst $insts pins $cones held $watched {
+            if {[llength $pins]} {
+                set slew 0.0
+                foreach pin $held { set slew [expr {max($slew, [get_property [get_pins $pin] slew_max_rise])}] }
+                lset trials $index [concat [lindex $trials $index] [list [list $master [mean_arrival $pins] $slew]]]
+            }
+            incr index
+        }
     }
     set swapped 0
-    foreach cone $cones {
-        lassign $cone inst pins arrival
-        if {$arrival > $target - 0.04} continue
-        set original [$inst getMaster]
-        set best $original
-        set best_gap [expr {$target - $arrival}]
-        foreach name $weaker {
-            $inst swapMaster [[ord::get_db] findMaster $name]
-            set trial [mean_arrival $pins]
-            set slew [get_property [get_pins "[$inst getName]/X"] slew_max_rise]
-            if {$slew <= $max_slew && abs($target - $trial) < $best_gap} {
-                set best [$inst getMaster]
-                set best_gap [expr {abs($target - $trial)}]
+    foreach inst $insts master $original trial $trials {
+        set best $master
+        set best_gap 1e9
+        foreach item $trial {
+            lassign $item candidate mean slew
+            if {$slew <= $max_slew && abs($target - $mean) < $best_gap} {
+                set best $candidate
+                set best_gap [expr {abs($target - $mean)}]
             }
         }
         $inst swapMaster $best
-        if {$best ne $original} { incr swapped }
+        if {$best ne $master} { incr swapped }
     }
+    estimate_parasitics -placement
     return $swapped
+}
+
+# Slew at a tree buffer: at its output, or (slew_at sinks) the worst of the
+# clock pins that it drives
+proc buffer_slew {inst slew_at} {
+    if {$slew_at eq "driver"} {
+        return [get_property [get_pins "[$inst getName]/X"] slew_max_rise]
+    }
+    set slew 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    return $slew
+}
+
+# The trials size a whole level at once, so once the sizes are mixed a few
+# buffers see other input slews and loads than in their trial and end over
+# the limit. Each of those takes the next stronger cell; the parasitics are
+# estimated again before every round. levels: {insts max_slew slew_at} ...
+proc slew_cleanup {levels} {
+    set stronger [dict create \
+        sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 \
+        sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
+        sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_4 \
+        sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkbuf_4 \
+        sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_4 \
+        sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
+        sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]
+    set total 0
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set over {}
+        foreach {insts max_slew slew_at} $levels {
+            foreach inst $insts {
+                set name [[$inst getMaster] getName]
+                if {[dict exists $stronger $name] && [buffer_slew $inst $slew_at] > $max_slew} {
+                    lappend over $inst [dict get $stronger $name]
+                }
+            }
+        }
+        if {![llength $over]} break
+        foreach {inst master} $over { $inst swapMaster [[ord::get_db] findMaster $master] }
+        incr total [expr {[llength $over] / 2}]
+    }
+    estimate_parasitics -placement
+    return $total
 }
 
 proc arrival_quantile {pins fraction} {
