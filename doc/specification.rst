@@ -464,62 +464,115 @@ Clock tree
 ----------
 
 The tree is built by ``flow/cts.tcl`` and ``flow/clock_tree.tcl`` from the placed
-design, and every branch is a clkbuf_16 of its own. The root buffer sits under the
-``core_clk`` pin in the middle of the north edge (the pin is on met4), and the
-root net drops 770 um through the north centre gap to the middle of the band.
-From there a three-level H-tree runs east and west along the band at mid-height
-(y = 786 um): arms of W/4, W/8 and W/16 (1,161, 581 and 290 um) end in eight
-taps, each of which serves one eighth of the core width over its full height.
-The first level's buffers stand an eighth of their arm out from the centre, so
-that neither the drop nor a 1,161 um arm passes the 0.40 ns clock slew limit.
-Every trunk net, from the root to the inputs of the gate-feeding buffers, has
-the double-width, double-spacing rule and is routed on met3 and met4.
+design, and every sink sees the same six cells: the root, the first level, the
+second level, a tap buffer, a gate-feeding buffer (or a ``cfg_clk`` gate that
+drives other gates) and a leaf gate or stand-in. The tree is built from the leaves
+up, so that each level is sized to the loads below it, and the nets of each level
+are given about equal estimated loads (a Steiner estimate over the group at 0.213
+fF/um, with the run from the driver). Every buffer above the stand-ins is placed
+as a clkbuf_16, and balancing then makes some of them weaker.
 
-Below each tap the tree has two levels. Tap buffers sit at the tap and each
-drives a group of gate-feeding buffers whose estimated load, with the run from
-the tap, stays under 0.20 pF. Each gate-feeding buffer sits among up to about 24
-sinks within 250 um and drives them directly under 0.18 pF. The sinks are the
-leaf gates, the stand-ins and the ``cfg_clk_out`` gate.
+The root buffer sits under the ``core_clk`` pin in the middle of the north edge
+(the pin is on met4), and the root net drops about 760 um through the north centre
+gap to the trunk line at mid-height of the band (y = 786 um). The first level's
+buffers stand W/48 (97 um) either side of the centre, which keeps both the root
+net (the drop and the two offsets) and the arms under 0.25 pF estimated; each side
+has as many as keep each arm under 0.245 pF (three on the west and two on the east
+in r20). Each drives an arm of its own along the trunk line to the node 0.225 W
+(1,045 um) from the centre, 949 um long. The second level's buffers stand on the
+arms, each with a run of its own to one tap: eight taps on the trunk line, each
+serving one eighth of the core width (581 um) over its full height. A second-level
+buffer stands as near 870 um from its tap as the arm allows, so that every tap is
+reached over about the same wire (runs of 755 to 987 um), and each tap gets as
+many of them (one to five) as keep each net under 0.23 pF estimated with its run,
+the tap buffers dealt out evenly among them.
 
-The leaf gates are sdlclkp_4 only. Every gate that drives more than 15
-registers, or registers spread over more than 90 um (width plus height), is
-cloned once for each placed cluster, halved at the widest gap between
-neighbours, so a leaf net stays under about 45 fF. The 298 gates of the r08 RTL
-became about 3,600, and the lane input registers add 13 gates to the RTL. The
-``cfg_clk`` gate is cloned the same way, and the SDC defines
-``cfg_clk`` on the outputs of all of its clones. Its clones that drive the
-register file's byte gates are one gate deeper, so they hang on a tap buffer of
-their own, a feeder's delay ahead of the other gates. Registers without a gate
-get a stand-in buffer for each cluster of up to 15, and every SRAM clock pin a
-stand-in of its own, at the gate level, so that every sink sees a gate's delay.
+Tap buffers sit at the tap, and each drives a group of gate-feeding buffers of
+about 0.19 pF estimated with the run from the tap, under 0.22 pF. Each
+gate-feeding buffer sits at the centre of a group of nearby sinks of one tap,
+about 0.15 pF estimated, under 0.18 pF and within 250 um (width plus height). The
+sinks are the leaf gates, the stand-ins and the ``cfg_clk_out`` gate. The
+stand-ins have feeders of their own, apart from the gates': a buffer cannot be
+made as slow as a gate within the register slew limit, so their feeders take the
+difference.
 
-The tree is then balanced by size on placement parasitics. A tap buffer, feeder
-or stand-in whose registers are clocked early on average is swapped for a weaker
-cell when that brings them closer to the third quartile of all register
-arrivals, within 0.38 ns of slew (0.23 ns for a stand-in, which drives
-registers).
+The leaf gates are sdlclkp_4 only. Every gate is cloned once for each further
+placed cluster of its registers, a cluster holding at most 15 registers within 90
+um (width plus height) and under 40 fF estimated (2 fF for each pin, with the
+wire); a group over any bound is halved along its longer side at the widest gap
+between neighbours in the middle of the group. The estimate reads up to 1.1 times
+low against the placement parasitics, so a leaf net stays under about 45 fF. The
+``cfg_clk_out`` gate keeps its port and is not cloned. The ``cfg_clk`` gate is
+cloned the same way, and the SDC defines ``cfg_clk`` on the outputs of all of its
+clones. Its clones that drive other gates (the register file's byte gates and the
+AXI slave's read gate) are grouped apart, at most four gates within 200 um, and
+are one gate deeper, so they take the place of a feeder: they hang on tap-level
+buffers of their own (``clkearly``), under 0.18 pF estimated, and the gates that
+they drive hang on them directly. Registers on ``core_clk`` without a gate get a
+clkbuf_4 stand-in for each cluster of up to 15 (the same bounds as a gate's
+clone), and every SRAM clock pin a stand-in of its own, placed just outside the
+macro edge that faces the band (the clock pin lies 42 um inside that edge), so
+that every sink sees about a gate's delay.
 
-The stage budget below is the median late arrival at ss on placement parasitics
-after balancing, as built in run r08. The registers then lie between 3.02 and
-4.21 ns, and 98% of them between 3.21 and 4.00 ns, so the budget has no room for
-an eighth level.
+The tree is then balanced by size on placement parasitics, by trial, one level at
+a time from the top: the second-level buffers (clkbuf_16 or clkbuf_8), the tap
+buffers (clkbuf_16 down to clkbuf_4), the feeders (clkbuf_16 down to clkbuf_2, or
+the delay cells clkdlybuf4s15_2, clkdlybuf4s18_2 and clkdlybuf4s25_2) and the
+stand-ins (clkbuf_8 down to clkbuf_1, or the same delay cells). Each master of a
+level's list is tried on the whole level at once with the parasitics estimated
+again, and each buffer takes the master that brought the mean late arrival of the
+register and SRAM clock pins below it closest to the target within 0.38 ns of slew
+at its output (its own master if none does); a stand-in is held to 0.21 ns at the
+clock pins that it drives. The ``clkearly`` buffers are balanced with the tap
+buffers. The target is the 85th percentile of all those arrivals before balancing,
+high in the distribution because a buffer can be made slower, not faster. A buffer
+that ends over its limit once the sizes are mixed then takes the next stronger
+cell. The root and the first level stay clkbuf_16, and the gates stay sdlclkp_4.
 
-==============================================  ===========  ==========
-stage                                           arrival, ns  stage, ns
-==============================================  ===========  ==========
-pin, root clkbuf_16 and the 770 um drop         0.54         0.54
-first level, 1,161 um arms                      1.24         0.70
-second level, 581 um arms                       1.85         0.61
-third level, 290 um arms to the taps            2.41         0.56
-tap buffers                                     2.93         0.52
-gate-feeding buffers                            3.43         0.50
-leaf gate (sdlclkp_4) or stand-in, to the flop  3.89         0.46
-==============================================  ===========  ==========
+Every clock net whose loads are all buffers has the double-width, double-spacing
+rule (``clock_trunk``) and is routed on met3 and met4, as every clock net is.
+These are the root net, the arms and the second-level runs always, and the nets of
+the tap buffers and of the stand-ins' feeders when all their loads are clkbuf
+cells: the delay cells ``clkdlybuf4s*`` that balancing puts in do not count as buffers
+(``clock_trunk_nets`` in ``flow/timing.tcl``), and the rule is given after
+balancing.
 
-Leaf nets stay clock nets and are routed on met3 and met4 like the rest of the
-tree. The limits are 0.40 ns clock slew, 0.7 ns skew and 4.0 ns insertion delay
-over every sink at ss, macros included. Skew is the spread of the late arrival of
-the rising ``core_clk`` edge over every register, latch and SRAM clock pin at one
+The stage budget below is from run r20, the new RTL with this tree, at the
+clock-tree stage, on placement parasitics, at ss with the grade derates: the
+median late arrival of the rising ``core_clk`` edge at the output pins of each
+stage, and its difference to the stage above. Each row is a median over its own
+pins, so the stage column is a difference of medians, not the delay of one path.
+The routed figures are not measured yet. In r20 the tree has 1 root, 5
+first-level, 21 second-level, 99 tap and 2 ``clkearly`` buffers, 415 feeders (307
+for gates, 108 for stand-ins), 10 ``cfg_clk`` clones that drive 29 gates, 3,723
+leaf gates and 398 stand-ins (389 for 1,871 registers, 9 for the SRAMs). The 311
+gates of the RTL became 3,733 with their 3,422 clones, and the leaf nets reach 45
+fF on placement parasitics. Before balancing the registers lay between 3.020 and
+3.768 ns (1% to 99%: 3.183 to 3.733 ns). Balancing aimed at 3.644 ns and resized
+13 tap buffers, 317 feeders and 267 stand-ins (no second-level buffer), and 9
+buffers were then made stronger for slew; the ``clock_trunk`` rule is on 125 nets
+(44 of the 99 tap nets and 54 of the 108 stand-in feeder nets). Over every sink,
+16,054 register, latch and SRAM clock pins, the late arrival then runs from 3.298
+to 3.780 ns, a skew of 0.482 ns, with 98% of the sinks between 3.419 and 3.745 ns,
+and the worst clock-pin slew is 0.235 ns. The latest sink is 0.22 ns under the 4.0
+ns limit, less than the delay of any cell stage, so the budget has no room for a
+seventh.
+
+=====================================================  ===========  ==========
+stage                                                  arrival, ns  stage, ns
+=====================================================  ===========  ==========
+root clkbuf_16 under the pin, driving the drop         0.54         0.54
+first level, 949 um arms                               1.26         0.72
+second level, 755 to 987 um runs to the taps           1.95         0.69
+tap buffers and ``clkearly``                           2.57         0.62
+feeders, or ``cfg_clk`` clones that drive gates        3.15         0.58
+leaf gate (sdlclkp_4) or stand-in                      3.61         0.46
+leaf net, at the register, latch and SRAM clock pins   3.62         0.01
+=====================================================  ===========  ==========
+
+The limits are 0.40 ns clock slew, 0.7 ns skew and 4.0 ns insertion delay over
+every sink at ss, macros included. Skew is the spread of the late arrival of the
+rising ``core_clk`` edge over every register, latch and SRAM clock pin at one
 corner, with the grade derates. The nets that drive register clock pins are built
 to about 0.23 ns at ss, which keeps clock-pin slew under 150 ps at tt.
 
