@@ -529,13 +529,14 @@ high in the distribution because a buffer can be made slower, not faster. A buff
 that ends over its limit once the sizes are mixed then takes the next stronger
 cell. The root and the first level stay clkbuf_16, and the gates stay sdlclkp_4.
 
-Every clock net whose loads are all buffers has the double-width, double-spacing
-rule (``clock_trunk``) and is routed on met3 and met4, as every clock net is.
-These are the root net, the arms and the second-level runs always, and the nets of
-the tap buffers and of the stand-ins' feeders when all their loads are clkbuf
-cells: the delay cells ``clkdlybuf4s*`` that balancing puts in do not count as buffers
-(``clock_trunk_nets`` in ``flow/timing.tcl``), and the rule is given after
-balancing.
+The trunk is the clock port's net and the nets of the root, the two levels and
+the tap buffers, so it ends at the inputs of the gate-feeding buffers. It has the
+double-width, double-spacing rule (``clock_trunk``), given after balancing, and
+is routed on met3 and met4, as every clock net is. In r20 the rule still went to
+every clock net whose loads were all clkbuf cells, which left out tap nets with a
+delay cell among their loads and took in the stand-ins' feeder nets. From r21 on
+the trunk is found by the buffers' names (``clock_trunk_nets`` in
+``flow/timing.tcl``), and the trunk report uses the same definition.
 
 The stage budget below is from run r20, the new RTL with this tree, at the
 clock-tree stage, on placement parasitics, at ss with the grade derates: the
