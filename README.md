@@ -25,17 +25,33 @@ pass in both modes. r07, the pass before, missed setup by 3.330 ns and hold by
 buffer (no repair ran after routing), clock-pin slew at tt on 613 pins, and a
 clock skew of 1.079 ns at ss over every sink (limit 0.7 ns).
 
-r17 ran the repair after routing (`make eco`, now in the chain to GDS) for the
-first time, on r16's routed database (`runs/r17_eco_pass.rst`): a buffer at
-every port, slew, setup and hold repair on the kit's maximum-RC extraction
-(setup -0.417 to -0.057 ns, hold -0.013 to +0.041 ns at ss before rerouting),
-and incremental detailed routing, which keeps the routed wires and went on from
-r16's bounded route to 0 violations after 24 passes. Its antenna round then
-stopped with a router error (DRT-0352, congested guides after the trunk lost its
-rule in the diodes' global routes) and the clean route was lost, so r17 has no
-GDS and no sign-off run. The stage now keeps the routed database before that
-round and routes the trunk at single width in it; this has not run yet. The
-open items are in `signoff/pending`. `LANES` is 4.
+r17 and r18 ran the repair after routing (`make eco`, in the chain to GDS) on
+r16's routed database (`runs/r17_eco_pass.rst`, `runs/r18_eco_check.rst`): a
+buffer at every port, slew, setup and hold repair on the kit's maximum-RC
+extraction (setup -0.417 to -0.057 ns, hold -0.013 to +0.041 ns at ss before
+rerouting), and incremental detailed routing, which went on from r16's bounded
+route to 0 violations after 24 passes. Both then lost the clean route before
+it was written: r17 to a router error in its antenna round, r18 to a padding
+check on three SRAM tie cells. The stage now writes the routed database as soon
+as the router returns. Trial t6 takes the stage's later steps on r16's
+database with two router passes.
+
+HEAD has three changes since r16 that no routed run has yet:
+
+- The sample port's ready is worked out from registered state, with
+  `samp_valid` only selecting the outcome (r16's setup miss). The new logic was
+  proved equal to the old, and `make bench` passes.
+- The repair that r17 ran after routing runs at global routing, after the
+  antenna repair (`runs/r19_grt_repair.rst`).
+- The clock tree is rebuilt with six stages to every sink, equal loads at each
+  level and balancing on fresh parasitics (`runs/r20_clock_tree.rst`). At the
+  clock-tree stage at ss it gives skew 0.482 ns and insertion 3.298 to
+  3.780 ns over every sink (r16's tree: 0.916 ns and 4.442 ns there).
+
+r20 carries all three to global routing: no overflow, setup +0.082 ns and hold
++0.090 ns at ss, the first database of this block with both met before
+detailed routing. r21 adds the trunk found by name and the leaf nets typed as
+clock nets. The open items are in `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
 After it, an RTL change needs a reason from a report, a review or a failing test,
@@ -69,18 +85,18 @@ sign-off ceiling is 250,000 cells.
 | mutants (sign-off) | 70% of control | 28 of 30, 14 of 20 in control logic (70%, by the design's own bench alone, which is what counts at a release); the six control survivors change no output in any cycle of any run | sign-off (r16, RTL of HEAD) |
 | line and branch coverage | 90% | 99.25% lines, 98.54% branches | sign-off (r16, RTL of HEAD) |
 | soft-symbol error against exact MMSE | -20 dB | -26.3 dB (workload); -9.3 dB (echo), -9.6 dB (strong late echo), -14.7 dB (16 codes on separate channels), open | `model/accuracy.py`; remedies in `runs/r08_steady_state.rst` |
-| cells | ceiling 250,000 | 128,037 (122,971 logic, 16,044 flops, 311 clock gates) | synthesis of HEAD's RTL (r10) |
+| cells | ceiling 250,000 | 128,051 (122,960 logic, 16,044 flops, 311 clock gates) | synthesis of HEAD's RTL (r19) |
 | outline | frozen at RTL freeze | die 4,666.24 x 1,564.00 um, core 4,646.00 x 1,534.08 um | floorplan and scan check on the stitched database (r16) |
-| clock arrivals on global-route parasitics, ss | 0.7 ns skew, 4.0 ns insertion | 3.328 to 4.196 ns over 16,054 sinks, open | r15 (the same tree as r16) |
-| setup / hold after the tree and hold repair, placement parasitics | 0 | ss -0.453 ns (one endpoint, the sample port's ready) / +0.073 ns | r15, r16 |
-| global route overflow | 0 | 0 edges (r11: 1,102; r07: 25) | r15, r16 |
-| setup / hold on global-route parasitics, ss | 0 | -0.316 ns (one endpoint) / +0.016 ns | r16 |
+| clock arrivals at the clock-tree stage, ss, late arrival over every sink | 0.7 ns skew, 4.0 ns insertion | 3.298 to 3.780 ns over 16,054 sinks, skew 0.482 ns, worst clock-pin slew 0.235 ns (estimates) | r20 (HEAD's tree) |
+| setup / hold after the tree and hold repair, placement parasitics | 0 | ss -0.105 ns / +0.056 ns (r16: -0.453 ns on the sample port's ready) | r20 |
+| global route overflow | 0 | 0 edges (r11: 1,102; r07: 25) | r15, r16, r19, r20 |
+| setup / hold on global-route parasitics, ss | 0 | +0.082 ns / +0.090 ns after the repair at global routing; 262 pins in the electrical report (r16: -0.316 / +0.016 ns, 1,550) | r20 |
 | clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | ss: skew 1.079 ns, insertion 2.985 to 4.064 ns, open; tt: skew 0.619 ns, insertion 1.619 to 2.238 ns | `scripts/clock_latency.tcl` on the hand-off SPEF (r16) |
 | detailed route on met1 to met4 | clean | 5,325 violations after passes 0 to 4 (bounded), open | r16 |
 | antennas | clean | 345 nets, worst ratio 1,645 (limit 400), open; no repair after routing | sign-off (r16) |
 | clock trunk on met3 and met4 at double width | all of it | 104 nets, 72.4 mm: 92.4% on met3 and met4, 7.6% on met1 and met2 (187 segments over 5 um), open | `runs/r16_clock_trunk.rpt` |
 | scan shift through all 8 chains, routed netlist | pass | SCAN PASS | `make scan-check` (r16) |
-| scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r07 netlist: CAPTURE PASS (15,633 flops, 0 mismatches), mutant CAPTURE FAIL (13); r16: both simulations stopped at the 900 s limit while sign-off held 13 of 15 cores, so not judged | `make scan-capture` |
+| scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r16 netlist: CAPTURE PASS (0 mismatches, 128 masked, 3,257 flops changed by the capture) in 476 s, mutant CAPTURE FAIL (11 mismatches) in 506 s, with the logic held at X during shift; before that both stopped at the 900 s limit | `make scan-capture` at commit `13931b0` (r16) |
 | scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 2,005 flops (16,040), 1 lockup latch | stitch stage and floorplan and scan check (r16) |
 | four-state reset check | no unknown control output | PASS | `make reset-xcheck` (r16) |
 | setup / hold on extracted parasitics, func | 0 | ss -0.359 / -0.031 ns, open; tt +3.371 / +0.022 ns; ff +4.253 / +0.007 ns | sign-off (r16) |
@@ -144,7 +160,7 @@ clone.
 |---|---|
 | `make signoff` | the level from a clean checkout to GDS and the hand-off views, then `signoff run` into `build/signoff-full` and the project's own checks (clock reports, floorplan and scan check, scan shift, scan capture, four-state reset check); each runs even when one before it fails |
 | `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route eco finish gds` |
-| `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, and an antenna round; then extraction and its report. In the chain to GDS since r17 |
+| `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, and up to three antenna rounds, the routed database written after each routing; then extraction and its report. In the chain to GDS since r17 |
 | `make handoff` | GDS, abstract LEF with met1 to met4 blocked, Liberty (derated) and SPEF at ss, tt and ff (one session a corner), netlists with and without supply pins, and the SDC of each mode in `build/handoff`; not yet run on a routed database of HEAD |
 | `make clock-report` | insertion delay and skew over every sink at ss and tt, and the trunk's wiring by layer and width |
 | `make scan-check` | scan shift simulation of the gate netlist through all eight chains |
