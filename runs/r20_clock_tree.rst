@@ -89,3 +89,18 @@ Left open
   took in the stand-ins' feeder nets, 125 nets in all. The original gates'
   leaf nets stayed signal nets, while their clones' are clock nets. Both are
   changed for r21 (commit ``a15d350``).
+
+r21
+===
+
+r21 is HEAD (commit ``a15d350`` for the flow, then ``3895ad8``) from the
+clock-tree stage: the trunk rule by name went to 126 nets (the root, 5
+first-level, 21 second-level and 99 tap nets) and the 311 original gates' leaf
+nets became clock nets. The tree's figures are r20's to the picosecond (3.298
+to 3.780 ns, skew 0.482 ns), and so are those of the hold stage. At global
+routing the saved database reads +0.078 ns setup and +0.084 ns hold at ss, with
+no overflow, 262 pins in the electrical report and 5 antenna nets. Its detailed
+routing started at the end of this session, bounded to passes 0 and 1
+(``make route ROUTE_THREADS=13 ROUTE_ITERATIONS=1``), so that the ECO stage can
+go on from it.
+

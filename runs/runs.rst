@@ -59,6 +59,7 @@ r19  ready from reg. state       legalized      -0.752  -0.8      +0.441   -    
 r19  repair after antennas       global route   -0.056  -0.1      -0.041   0         -       847,947
 r20  rebuilt tree, six stages    hold (ss)      -0.105  -0.1      +0.056   -         -       847,947
 r20  rebuilt tree, six stages    global route   +0.082  0         +0.090   0         -       847,947
+r21  trunk by name, HEAD         global route   +0.078  0         +0.084   0         -       847,947
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -103,3 +104,5 @@ from registered state and the repair at global routing, run to global routing
 only (``runs/r19_grt_repair.rst``).
 r20 is r19 with the rebuilt clock tree (``runs/r20_clock_tree.rst``), to global
 routing only.
+r21 is HEAD with the trunk found by name, to global routing
+(``runs/r20_clock_tree.rst``).
