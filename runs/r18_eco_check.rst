@@ -45,6 +45,9 @@ is left to sign-off's DRC, which found no npc.2 marker in r16's layout with the
 same placement. Global routing sets the padding too on branch ``samp-ready-fix``
 (r19, r20), but only ahead of its repair, after the first antenna repair.
 
-Trial t6 runs the fixed stage on r16's routed database with two router passes
-(``ECO_ITERATIONS=2``), to take every step after routing once before the next
-full run depends on them.
+Trial t6 ran the fixed stage on r16's routed database with a bound on the
+router (``ECO_ITERATIONS=2``), to take every step after routing once before the
+next full run depends on them. It repeated r18 up to routing (97,962 and 29,250
+violations after passes 0 and 1), but it gave its cores to r21's routing after
+that and was still in its last router pass when the session ended, so the steps
+after routing are still untried.
