@@ -100,7 +100,8 @@ nets became clock nets. The tree's figures are r20's to the picosecond (3.298
 to 3.780 ns, skew 0.482 ns), and so are those of the hold stage. At global
 routing the saved database reads +0.078 ns setup and +0.084 ns hold at ss, with
 no overflow, 262 pins in the electrical report and 5 antenna nets. Its detailed
-routing started at the end of this session, bounded to passes 0 and 1
-(``make route ROUTE_THREADS=13 ROUTE_ITERATIONS=1``), so that the ECO stage can
-go on from it.
+routing ran at the end of the session, bounded to passes 0 and 1
+(``make route ROUTE_THREADS=13 ROUTE_ITERATIONS=1``, 69 minutes on 12 cores), so
+that the ECO stage can go on from it: 166,809 violations after pass 0 and 81,408
+after pass 1 (r16: 157,612 and 76,842).
 

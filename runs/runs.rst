@@ -60,6 +60,7 @@ r19  repair after antennas       global route   -0.056  -0.1      -0.041   0    
 r20  rebuilt tree, six stages    hold (ss)      -0.105  -0.1      +0.056   -         -       847,947
 r20  rebuilt tree, six stages    global route   +0.082  0         +0.090   0         -       847,947
 r21  trunk by name, HEAD         global route   +0.078  0         +0.084   0         -       847,947
+r21  2 passes (0 and 1)          det. route 1   -       -         -        -         81,408  847,947
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
