@@ -51,7 +51,8 @@ HEAD has three changes since r16 that no routed run has yet:
 r20 carries all three to global routing: no overflow, setup +0.082 ns and hold
 +0.090 ns at ss, the first database of this block with both met before
 detailed routing. r21 adds the trunk found by name and the leaf nets typed as
-clock nets. The open items are in `signoff/pending`. `LANES` is 4.
+clock nets (+0.078 ns and +0.084 ns at global routing), and its detailed routing
+ran passes 0 and 1 (81,408 violations) for the ECO stage to go on from. The open items are in `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
 After it, an RTL change needs a reason from a report, a review or a failing test,
