@@ -166,6 +166,14 @@ specification now states both and the runs in the table check them. T5 and T6
 are faults of the window arithmetic, measured row by row and held by
 ``model/test_review.py``. Their fixes are not made, and both stay open.
 
+The r08 tree no longer stands. From run r20 on, the tree has six cell levels to
+every sink (root, two H-tree levels, tap buffers, gate-feeding buffers and the
+gate or stand-in), and the stage budget in the specification's
+*Clock tree* section is taken from that run. The SRAM stand-ins of T3 stand
+just outside the macro edge that faces the band. Whether T1 to T3 hold on
+extracted parasitics is judged by the sign-off clock checks of a routed run;
+until one has run, the clock rows of the pending list stay open.
+
 These cases were worked and showed no fault:
 
 * The vector bank holds a pair of 11-row blocks in 352 words, F1 at 16 r + a and
