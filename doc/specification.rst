@@ -638,6 +638,23 @@ Known limitations
   at four lanes, over the 40,000-cycle goal (run r08, steady-state reuse). More
   iterations do not converge at K = 16, and the echo cases stay near -13 dB with
   any single steady-state row.
+* With one pass, the end overlap of block 0 in each field keeps the head of
+  block 1, so the last row of block 0 carries more error than the rest. In the
+  workload case (4 slots, K = 16, W = 32) row 10 of field 1 and field 2 block 0
+  is at -7.5 and -4.7 dB against the transmitted symbols with one pass, and at
+  -12.2 and -9.5 dB with two, while rows 0 to 9 stay between -11.2 and
+  -13.3 dB (design review, *Third review*, case T6; measured by
+  ``model/accuracy.py --rows``). Solving block 0 over 13 rows in one-pass mode
+  would remove it, at about 2,000 more cycles a slot; it is not done.
+* Field 1 block 1 reads zero past field chip 351, where its last two rows reach
+  into the midamble. In the workload case row 10 of this block is at -6.8 dB
+  against -11.1 to -13.5 dB for rows 0 to 9, with one or two passes (design
+  review, *Third review*, case T5). Forming the midamble's own signal in the
+  builder and keeping it with the window removed would bring the row to about
+  -13.7 dB in floating point; it is not done.
+* A source that resumes mid-slot after ``core_rst_n`` is not detected: the
+  streams carry no slot marker, so the sources must restart at a slot boundary
+  (*Clocks, resets and test*; *Integration notes*).
 
 Implementation
 ==============
