@@ -41,6 +41,7 @@ def main(db_file, report_file):
     nets = 0
     unrouted = []
     long_stubs = []
+    narrow = []
     without_rule = []
     for net in trunk_nets(block):
         nets += 1
@@ -67,6 +68,8 @@ def main(db_file, report_file):
                 width = min(box_dx, box_dy) / micron
                 length[layer] = length.get(layer, 0.0) + span
                 widths.setdefault(layer, set()).add(round(width, 3))
+                if layer in TRUNK_LAYERS and width < TRUNK_WIDTH_UM - 1e-3 and span > PIN_STUB_UM:
+                    narrow.append(f"{net.getName()} {layer} {width:g} um wide, {span:.1f} um")
                 if layer not in TRUNK_LAYERS and span > PIN_STUB_UM:
                     long_stubs.append(f"{net.getName()} {layer} {span:.1f} um")
 
@@ -78,12 +81,12 @@ def main(db_file, report_file):
     for layer in sorted(length):
         lines.append(f"{layer:8} {length[layer]:10.0f} {100 * length[layer] / total:6.1f}%  "
                      + " ".join(f"{w:g}" for w in sorted(widths[layer])))
-    narrow = sorted(w for layer in TRUNK_LAYERS for w in widths.get(layer, ()) if w < TRUNK_WIDTH_UM - 1e-3)
     lines += ["",
               f"nets without the clock_trunk rule: {len(without_rule)}",
               f"unrouted trunk nets: {len(unrouted)}",
-              f"met3/met4 segments narrower than {TRUNK_WIDTH_UM} um: {len(narrow)}",
-              f"segments off met3/met4 longer than a {PIN_STUB_UM} um pin stub: {len(long_stubs)}"]
+              f"met3/met4 segments narrower than {TRUNK_WIDTH_UM} um, longer than a {PIN_STUB_UM} um pin stub: {len(narrow)}"]
+    lines += [f"  {item}" for item in narrow[:20]]
+    lines.append(f"segments off met3/met4 longer than a {PIN_STUB_UM} um pin stub: {len(long_stubs)}")
     lines += [f"  {item}" for item in long_stubs[:20]]
     problems = len(without_rule) + len(unrouted) + len(narrow) + len(long_stubs)
     lines.append("")
