@@ -180,43 +180,5 @@ if {[catch { check_placement -verbose -report_file_name $report_dir/eco_check.rp
 }
 check_antennas -report_file $report_dir/eco_antenna_before.rpt
 
-# Rerouted long nets can break an antenna rule again (374 nets in r17). In
-# r17 the round's global routes dropped the clock trunk's double-width rule on
-# four trunk nets to relieve congestion (GRT-0273), and the detailed router then
-# refused the congested guides. As at global routing (flow/grt.tcl), the trunk
-# is routed globally at single width, with 40 congestion iterations, and gets
-# its rule back for detailed routing. A round's own reroute can break the rule
-# on other nets, so up to three rounds run, and the database is written after
-# each one. If a round fails, the database written before it stands and
-# the stage says so.
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunk_nets {}
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk_nets $net }
-}
-grt::set_congestion_iterations 40
-for {set round 1} {$round <= 3} {incr round} {
-    set violators [check_antennas]
-    puts "eco: antenna round $round, $violators nets over the rule"
-    if {$violators == 0} break
-    foreach net $trunk_nets { $net setNonDefaultRule NULL }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    if {[catch {
-        repair_antennas -ratio_margin 10
-        foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
-        detailed_route \
-            -output_drc $report_dir/eco_drc.rpt \
-            -droute_end_iter $iterations \
-            -verbose 1
-    } message]} {
-        puts "eco: ANTENNA ROUND FAILED in round $round, the database routed before it stands: $message"
-        exit 0
-    }
-    write_db $result_dir/8_2_eco.odb
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-    check_antennas -report_file $report_dir/eco_antenna.rpt
-    check_macros
-    if {[catch { check_placement -verbose -report_file_name $report_dir/eco_check.rpt } message]} {
-        fail "check_placement after antenna round $round: $message"
-    }
-}
+# The antenna repair after routing is a stage of its own (flow/eco_antenna.tcl),
+# so that a change to it does not route the repair again.

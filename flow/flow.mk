@@ -40,7 +40,7 @@ ROUTE_ITERATIONS ?= 64
 ECO_ITERATIONS ?= 64
 AFTER_PLACE_TCL = $(STAGE_TCL) flow/timing.tcl $(SDC_FILES) $(GRADE_VIEWS)
 
-.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco finish gds flow check-floorplan handoff clock-report
+.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco-antenna finish gds flow check-floorplan handoff clock-report
 
 grade:
 	@$(RUN_STAGE) grade build/grade/grade.sdc scripts/grade_settings.py $(KIT_VIEWS) -- \
@@ -129,16 +129,24 @@ eco: route-extract
 	        EXTRACT_STAGE=8_2_eco $(OPENROAD_RUN) flow/extract.tcl; \
 	        $(OPENROAD_RUN) flow/eco_report.tcl'
 	@grep -sh "^eco" $(FLOW_BUILD)/reports/eco_timing.rpt | tail -2 || true
-	@grep -sh "ANTENNA ROUND FAILED" $(FLOW_BUILD)/logs/eco.log || true
 
 # The ECO stage repairs on the routed database. Its detailed routing keeps the
 # routed nets' wires and routes only what changed and what is left in
 # violation: on r16's routed database, with a few nets' wires removed, the
 # router's first pass took 4 minutes on 4 threads, against 23 on 13 threads
 # from global routing (runs/r17_eco_pass.rst).
-finish: eco
+# Antenna repair after routing, as a stage of its own, so that a change to it
+# keeps the ECO's routing.
+eco-antenna: eco
+	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
+	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco_antenna $(FLOW_RESULTS)/8_3_antenna.odb \
+	    $(FLOW_RESULTS)/8_2_eco.odb flow/eco_antenna.tcl flow/settings.tcl -- \
+	    openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_antenna.tcl
+	@grep -sh "^eco_antenna" $(FLOW_BUILD)/logs/eco_antenna.log || true
+
+finish: eco-antenna
 	@QT_QPA_PLATFORM=offscreen $(RUN_STAGE) finish $(FLOW_RESULTS)/final.def \
-	    $(FLOW_RESULTS)/8_2_eco.odb flow/finish.tcl $(STAGE_TCL) -- $(OPENROAD_RUN) flow/finish.tcl
+	    $(FLOW_RESULTS)/8_3_antenna.odb flow/finish.tcl $(STAGE_TCL) -- $(OPENROAD_RUN) flow/finish.tcl
 
 gds: finish
 	@$(RUN_STAGE) gds $(FLOW_RESULTS)/final.gds \

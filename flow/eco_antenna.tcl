@@ -1,0 +1,63 @@
+# Antenna repair on the routed and repaired database: diodes, then detailed
+# routing of what they changed, in up to three rounds.
+
+source flow/settings.tcl
+
+read_db $result_dir/8_2_eco.odb
+set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+set_thread_count $threads
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set iterations [expr {[info exists ::env(ECO_ITERATIONS)] ? $::env(ECO_ITERATIONS) : 64}]
+set block [ord::get_db_block]
+
+# Rerouted long nets can break an antenna rule again (374 nets in r17, 445 in
+# r21). Both rounds stopped in the detailed router with DRT-0352 ("input route
+# guides are congested"). repair_antennas sets the global router's
+# allow-congestion switch from its own -allow_congestion flag, so without the
+# flag its incremental routes were saved as congested guides, which the
+# detailed router refuses; global routing's repair (flow/grt.tcl) has always
+# passed the flag. As there, the trunk is routed globally at single width, with
+# 40 congestion iterations, and gets its rule back for detailed routing (in r17
+# the rounds' global routes dropped the rule on four trunk nets, GRT-0273). A
+# round's own reroute can break the rule on other nets, so up to three rounds
+# run, and the database is written after each one. If a round fails, the
+# database of the round before stands and the stage says so; sign-off's
+# antenna check judges the result.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk_nets $net }
+}
+grt::set_congestion_iterations 40
+write_db $result_dir/8_3_antenna.odb
+set failed_round 0
+for {set round 1} {$round <= 3} {incr round} {
+    set violators [check_antennas]
+    puts "eco_antenna: round $round, $violators nets over the rule"
+    if {$violators == 0} break
+    foreach net $trunk_nets { $net setNonDefaultRule NULL }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    if {[catch {
+        repair_antennas -ratio_margin 10 -allow_congestion
+        foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
+        detailed_route \
+            -output_drc $report_dir/eco_antenna_drc.rpt \
+            -droute_end_iter $iterations \
+            -verbose 1
+    } message]} {
+        puts "eco_antenna: ROUND FAILED in round $round, the database of the round before stands: $message"
+        set failed_round $round
+        break
+    }
+    write_db $result_dir/8_3_antenna.odb
+    # The padding serves legalisation only (flow/eco.tcl).
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    check_macros
+    if {[catch { check_placement -verbose -report_file_name $report_dir/eco_antenna_check.rpt } message]} {
+        fail "check_placement after antenna round $round: $message"
+    }
+}
+if {!$failed_round} {
+    set left [check_antennas -report_file $report_dir/eco_antenna.rpt]
+    puts "eco_antenna: $left nets over the rule after the last round"
+}
