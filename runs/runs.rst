@@ -61,6 +61,9 @@ r20  rebuilt tree, six stages    hold (ss)      -0.105  -0.1      +0.056   -    
 r20  rebuilt tree, six stages    global route   +0.082  0         +0.090   0         -       847,947
 r21  trunk by name, HEAD         global route   +0.078  0         +0.084   0         -       847,947
 r21  2 passes (0 and 1)          det. route 1   -       -         -        -         81,408  847,947
+r21  ECO, before repair         ECO (max RC)   -0.920  -2.2      +0.056   -         -       847,947
+r21  ECO repair, before route   ECO (max RC)   -0.197  -0.2      +0.090   -         -       847,947
+r21  ECO route, 33 passes       ECO (max RC)   -3.580  -100.3    -0.393   -         0       847,947
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -106,4 +109,7 @@ only (``runs/r19_grt_repair.rst``).
 r20 is r19 with the rebuilt clock tree (``runs/r20_clock_tree.rst``), to global
 routing only.
 r21 is HEAD with the trunk found by name, to global routing
-(``runs/r20_clock_tree.rst``).
+(``runs/r20_clock_tree.rst``), then through the ECO stage to 0 router
+violations, finish and GDS (``runs/r21_routed_pass.rst``); its last row is on the
+routed database's own extraction, where detours of lane nets in the congested
+top of the centre column cost 3.4 ns.

@@ -8,7 +8,7 @@ at ss, 1.60 V, 100 C with an aging derate. The design, its arithmetic and its
 floorplan are in `doc/specification.rst`; ports and registers are in
 `doc/interface.rst`.
 
-![Layout of r16, routed with five router passes](runs/r16_layout.png)
+![Layout of r21, routed to 0 router violations](runs/r21_layout.png)
 
 ## Status
 
@@ -25,34 +25,27 @@ pass in both modes. r07, the pass before, missed setup by 3.330 ns and hold by
 buffer (no repair ran after routing), clock-pin slew at tt on 613 pins, and a
 clock skew of 1.079 ns at ss over every sink (limit 0.7 ns).
 
-r17 and r18 ran the repair after routing (`make eco`, in the chain to GDS) on
-r16's routed database (`runs/r17_eco_pass.rst`, `runs/r18_eco_check.rst`): a
-buffer at every port, slew, setup and hold repair on the kit's maximum-RC
-extraction (setup -0.417 to -0.057 ns, hold -0.013 to +0.041 ns at ss before
-rerouting), and incremental detailed routing, which went on from r16's bounded
-route to 0 violations after 24 passes. Both then lost the clean route before
-it was written: r17 to a router error in its antenna round, r18 to a padding
-check on three SRAM tie cells. The stage now writes the routed database as soon
-as the router returns. Trial t6 takes the stage's later steps on r16's
-database with two router passes.
+r17 and r18 ran the repair after routing (`make eco`) on r16's routed
+database and reached 0 router violations, but lost the route before it was
+written (`runs/r17_eco_pass.rst`, `runs/r18_eco_check.rst`).
 
-HEAD has three changes since r16 that no routed run has yet:
-
-- The sample port's ready is worked out from registered state, with
-  `samp_valid` only selecting the outcome (r16's setup miss). The new logic was
-  proved equal to the old, and `make bench` passes.
-- The repair that r17 ran after routing runs at global routing, after the
-  antenna repair (`runs/r19_grt_repair.rst`).
-- The clock tree is rebuilt with six stages to every sink, equal loads at each
-  level and balancing on fresh parasitics (`runs/r20_clock_tree.rst`). At the
-  clock-tree stage at ss it gives skew 0.482 ns and insertion 3.298 to
-  3.780 ns over every sink (r16's tree: 0.916 ns and 4.442 ns there).
-
-r20 carries all three to global routing: no overflow, setup +0.082 ns and hold
-+0.090 ns at ss, the first database of this block with both met before
-detailed routing. r21 adds the trunk found by name and the leaf nets typed as
-clock nets (+0.078 ns and +0.084 ns at global routing), and its detailed routing
-ran passes 0 and 1 (81,408 violations) for the ECO stage to go on from. The open items are in `signoff/pending`. `LANES` is 4.
+HEAD's RTL and flow since r16 (the sample port's ready from registered state,
+the repair at global routing after the antenna repair, and the clock tree
+rebuilt with six stages to every sink) were carried to global routing by r20
+and r21 with no overflow and with setup and hold met at ss for the first time
+(+0.078 ns and +0.084 ns in r21; `runs/r19_grt_repair.rst`,
+`runs/r20_clock_tree.rst`). r21 then went through the ECO stage to 0 router
+violations after 33 passes, to finish and to GDS, the first routed database of
+this block without violations (`runs/r21_routed_pass.rst`). It is not signed
+off and has no sign-off run of its own: on its own extraction setup misses by
+3.580 ns and hold by 0.393 ns at ss, because lane nets in the top of the centre
+column, where met3 is full, detour by up to 5 mm; 29.5% of the clock trunk ran
+on met1 and met2 beside them; and its antenna round stopped (445 nets). A
+global route with some room left on met3 and met4 shows the same region
+congested, so the placement change for the next pass is judged there. The
+antenna repair after routing is now a stage of its own, with the flag whose
+absence stopped r17's and r21's rounds. The open items are in
+`signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
 After it, an RTL change needs a reason from a report, a review or a failing test,
@@ -93,9 +86,10 @@ sign-off ceiling is 250,000 cells.
 | global route overflow | 0 | 0 edges (r11: 1,102; r07: 25) | r15, r16, r19, r20 |
 | setup / hold on global-route parasitics, ss | 0 | +0.082 ns / +0.090 ns after the repair at global routing; 262 pins in the electrical report (r16: -0.316 / +0.016 ns, 1,550) | r20 |
 | clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | ss: skew 1.079 ns, insertion 2.985 to 4.064 ns, open; tt: skew 0.619 ns, insertion 1.619 to 2.238 ns | `scripts/clock_latency.tcl` on the hand-off SPEF (r16) |
-| detailed route on met1 to met4 | clean | 5,325 violations after passes 0 to 4 (bounded), open | r16 |
-| antennas | clean | 345 nets, worst ratio 1,645 (limit 400), open; no repair after routing | sign-off (r16) |
-| clock trunk on met3 and met4 at double width | all of it | 104 nets, 72.4 mm: 92.4% on met3 and met4, 7.6% on met1 and met2 (187 segments over 5 um), open | `runs/r16_clock_trunk.rpt` |
+| detailed route on met1 to met4 | clean | 0 violations after 2 bounded passes and 33 in the ECO stage (3 h 21 min); lane nets in the top of the centre column detour by up to 5.1 mm, open | r21 (r16: 5,325 after 5 bounded passes) |
+| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | -3.580 / -0.393 ns, open, from the detours (-0.197 / +0.090 ns before rerouting); 728 pins over the slew limit | r21 ECO stage report |
+| antennas | clean | 445 nets after the ECO's routing, open: the antenna round stopped in the router (DRT-0352, cause found and fixed in the new stage, not yet run to the end); r16: 345 nets by sign-off | r21 ECO stage |
+| clock trunk on met3 and met4 at double width | all of it | 127 nets, 93.0 mm: 70.5% on met3 and met4, 29.5% on met1 and met2 (1,124 segments over 5 um), open (r16: 7.6% on 104 nets) | `runs/r21_clock_trunk.rpt` |
 | scan shift through all 8 chains, routed netlist | pass | SCAN PASS | `make scan-check` (r16) |
 | scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r16 netlist: CAPTURE PASS (0 mismatches, 128 masked, 3,257 flops changed by the capture) in 476 s, mutant CAPTURE FAIL (11 mismatches) in 506 s, with the logic held at X during shift; before that both stopped at the 900 s limit | `make scan-capture` at commit `13931b0` (r16) |
 | scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 2,005 flops (16,040), 1 lockup latch | stitch stage and floorplan and scan check (r16) |
@@ -160,8 +154,9 @@ clone.
 | target | what it does |
 |---|---|
 | `make signoff` | the level from a clean checkout to GDS and the hand-off views, then `signoff run` into `build/signoff-full` and the project's own checks (clock reports, floorplan and scan check, scan shift, scan capture, four-state reset check); each runs even when one before it fails |
-| `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route eco finish gds` |
-| `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, and up to three antenna rounds, the routed database written after each routing; then extraction and its report. In the chain to GDS since r17 |
+| `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco-antenna finish gds` |
+| `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, the routed database written as soon as the router returns; then extraction and its report. In the chain to GDS since r17 |
+| `make eco-antenna` | antenna repair on the ECO's routed database: up to three rounds of diodes and incremental detailed routing, the database written after each (`8_3_antenna.odb`); a stage of its own since r21 |
 | `make handoff` | GDS, abstract LEF with met1 to met4 blocked, Liberty (derated) and SPEF at ss, tt and ff (one session a corner), netlists with and without supply pins, and the SDC of each mode in `build/handoff`; not yet run on a routed database of HEAD |
 | `make clock-report` | insertion delay and skew over every sink at ss and tt, and the trunk's wiring by layer and width |
 | `make scan-check` | scan shift simulation of the gate netlist through all eight chains |
