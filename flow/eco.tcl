@@ -137,33 +137,11 @@ foreach inst $touched {
 puts "eco: wires of $rerouted nets removed around [llength $touched] cells"
 global_route -end_incremental -allow_congestion
 
-# The router stops at a pin that it finds no access point for (DRT-1231), also
-# on nets that the repair did not touch. That pin's net loses its wire too, and
-# the router runs again, at most three times.
+# detailed routing, past pins without an access point (flow/route_retry.tcl)
+source flow/route_retry.tcl
 set iterations [expr {[info exists ::env(ECO_ITERATIONS)] ? $::env(ECO_ITERATIONS) : 64}]
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -output_drc $report_dir/eco_drc.rpt \
-            -droute_end_iter $iterations \
-            -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {$attempt == 3 || ![llength $pins]} { fail "detailed_route: $message" }
-    foreach {line pin_name} $pins {
-        set pin_name [string map {\\ ""} $pin_name]
-        set split [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} { fail "detailed_route: $pin_name not found" }
-        set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-        if {$net eq "NULL"} { fail "detailed_route: $pin_name has no net" }
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        puts "eco: wire of [$net getName] removed for $pin_name"
-    }
-}
+set message [route_retry $report_dir/eco_drc.rpt $iterations eco]
+if {$message ne ""} { fail "detailed_route: $message" }
 
 # The routed database is written before any check: r17 lost a clean route to
 # the antenna round's error and r18 to check_placement, after 2 h 45 min each.

@@ -2,6 +2,7 @@
 # routing of what they changed, in up to three rounds.
 
 source flow/settings.tcl
+source flow/route_retry.tcl
 
 read_db $result_dir/8_2_eco.odb
 set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
@@ -22,7 +23,9 @@ set block [ord::get_db_block]
 # round's own reroute can break the rule on other nets, so up to three rounds
 # run, and the database is written after each one. If a round fails, the
 # database of the round before stands and the stage says so; sign-off's
-# antenna check judges the result.
+# antenna check judges the result. The first run of this stage on r21 stopped
+# with DRT-1231 at a pin next to a new diode; the router now gets past such
+# pins as the ECO's does (flow/route_retry.tcl).
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets {}
 foreach net [$block getNets] {
@@ -40,10 +43,8 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[catch {
         repair_antennas -ratio_margin 10 -allow_congestion
         foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
-        detailed_route \
-            -output_drc $report_dir/eco_antenna_drc.rpt \
-            -droute_end_iter $iterations \
-            -verbose 1
+        set routed [route_retry $report_dir/eco_antenna_drc.rpt $iterations eco_antenna]
+        if {$routed ne ""} { error $routed }
     } message]} {
         puts "eco_antenna: ROUND FAILED in round $round, the database of the round before stands: $message"
         set failed_round $round

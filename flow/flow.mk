@@ -123,7 +123,7 @@ route-extract: route
 eco: route-extract
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco $(FLOW_RESULTS)/8_2_eco.odb \
-	    $(FLOW_RESULTS)/8_route.odb $(FLOW_RESULTS)/8_route.spef flow/eco.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    $(FLOW_RESULTS)/8_route.odb $(FLOW_RESULTS)/8_route.spef flow/eco.tcl flow/route_retry.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
 	    bash -c 'set -e; \
 	        openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl; \
 	        EXTRACT_STAGE=8_2_eco $(OPENROAD_RUN) flow/extract.tcl; \
@@ -140,7 +140,7 @@ eco: route-extract
 eco-antenna: eco
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco_antenna $(FLOW_RESULTS)/8_3_antenna.odb \
-	    $(FLOW_RESULTS)/8_2_eco.odb flow/eco_antenna.tcl flow/settings.tcl -- \
+	    $(FLOW_RESULTS)/8_2_eco.odb flow/eco_antenna.tcl flow/route_retry.tcl flow/settings.tcl -- \
 	    openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_antenna.tcl
 	@grep -sh "^eco_antenna" $(FLOW_BUILD)/logs/eco_antenna.log || true
 

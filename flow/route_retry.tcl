@@ -1,0 +1,30 @@
+# Detailed routing that gets past DRT-1231. The router stops at a pin that it
+# finds no access point for, also on nets that a repair did not touch. That
+# pin's net loses its wire too, and the router runs again, at most three times.
+# Returns an empty string when the router finished, else the router's message.
+proc route_retry {drc_report iterations tag} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc $drc_report \
+                -droute_end_iter $iterations \
+                -verbose 1
+        } message]
+        set output [utl::teeStringEnd]
+        if {!$failed} { return "" }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+        if {$attempt == 3 || ![llength $pins]} { return $message }
+        foreach {line pin_name} $pins {
+            set pin_name [string map {\\ ""} $pin_name]
+            set split [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} { return "$pin_name not found" }
+            set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+            if {$net eq "NULL"} { return "$pin_name has no net" }
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            puts "$tag: wire of [$net getName] removed for $pin_name"
+        }
+    }
+}
