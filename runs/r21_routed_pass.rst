@@ -60,7 +60,15 @@ own (``make eco-antenna``, ``flow/eco_antenna.tcl``, writing
 ``8_3_antenna.odb``), so that a change to it keeps the ECO's routing, and it
 passes the flag. Run by hand on r21's ECO database with the stage's own
 command (``flow/run_stage.sh eco_antenna ...``, 13 threads), its detailed router
-went past the point where both earlier rounds stopped and started its passes.
+went past the point where both earlier rounds stopped and ran half of its first
+pass, then stopped at a pin beside a new diode::
+
+    [ERROR DRT-1231] Pin u_builder/position\[6\]$_DFFE_PN0P_/RESET_B does not have access point
+    eco_antenna: ROUND FAILED in round 1, the database of the round before stands: DRT-1231
+
+The ECO's routing gets past such pins by removing the pin's net's wire and
+routing again; that retry is now shared (``flow/route_retry.tcl``) and serves
+the antenna stage too. Its second run on r21 started at the end of the session.
 
 Why setup fell by 3.4 ns in the reroute
 =======================================
