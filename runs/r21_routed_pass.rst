@@ -95,6 +95,13 @@ there take 0.3 to 0.6 of the area in 50 um bins, up to 0.84 at x = 2,650 um,
 with 500 to 630 signal pins a bin against about 420 in the band's other dense
 bins.
 
+By unit, the cells in the column x = 2,450 to 2,800 um are mostly the lane
+array's own logic (77,608 um2 of its 196,465 um2, centred at x = 2,585 um:
+the lanes' input registers and operand selection), and lanes 0 to 2 (130,183 um2;
+the lanes' centres lie at x = 2,000, 2,483, 2,858 and 3,194 um for lanes 3, 2, 0
+and 1). The array's logic is the hub between the four lanes and the phase units,
+and the placer packs it and its nets into one column.
+
 Global routing did not show it. r21's global route has no overflow with met3
 and met4 left at their full capacity (adjustment 0). A dev trial on r21's
 database after hold repair, with met3 and met4 adjusted by 0.15 and 0.10 (met1
