@@ -17,9 +17,12 @@ proc route_retry {drc_report iterations tag} {
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
         if {$attempt == 3 || ![llength $pins]} { return $message }
         foreach {line pin_name} $pins {
-            set pin_name [string map {\\ ""} $pin_name]
+            # the router prints the name with its brackets escaped; the
+            # database may hold it either way
             set split [string last / $pin_name]
-            set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+            set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
             if {$inst eq "NULL"} { return "$pin_name not found" }
             set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
             if {$net eq "NULL"} { return "$pin_name has no net" }
