@@ -68,7 +68,12 @@ pass, then stopped at a pin beside a new diode::
 
 The ECO's routing gets past such pins by removing the pin's net's wire and
 routing again; that retry is now shared (``flow/route_retry.tcl``) and serves
-the antenna stage too. Its second run on r21 started at the end of the session.
+the antenna stage too. Its second run on r21 stopped at the same pin, now
+with ``u_builder/position[6]$_DFFE_PN0P_/RESET_B not found``: the retry looked
+the cell up with the brackets' escapes removed, while the database holds the
+name with them (the ECO's own retry had the same fault and was never reached).
+The lookup now tries the name as the router prints it first; on r21's ECO database that name finds the cell and the unescaped one does not. No third run fitted
+in the session, so r21 has no GDS with the antenna nets repaired.
 
 Why setup fell by 3.4 ns in the reroute
 =======================================
