@@ -162,6 +162,7 @@ clone.
 | `make scan-check` | scan shift simulation of the gate netlist through all eight chains |
 | `make scan-capture` | scan capture simulation of the routed netlist against the synthesized one, and of a copy with one gate enable tied low, which must fail |
 | `make reset-xcheck` | four-state Icarus simulation: no control output unknown after each reset |
+| `make grt-headroom` | global route of the database after hold repair with met3 and met4 adjusted by 0.15 and 0.10; fails on overflow. It judges a placement before detailed routing: r21 routed clean globally at full capacity, and its detailed route detoured in the region that this route shows congested |
 | `make bench`, `make cases` | own quick bench runner; vectors from the model |
 
 Each flow stage reruns when the content of its inputs or its command changes.
