@@ -125,7 +125,9 @@ check_antennas -report_file $report_dir/grt_antenna.rpt
 # timing on global-route parasitics is read from the saved database
 # (flow/grt_report.tcl).
 set_nets_to_route [lmap net $trunk_nets {$net getName}]
-global_route -allow_congestion
+# without a file name of its own, this call wrote its congestion report under
+# an unprintable name in the project root
+global_route -allow_congestion -congestion_report_file $report_dir/congestion_trunk.rpt
 foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
 puts "grt: [llength $trunk_nets] trunk nets routed alone, clock_trunk rule back on"
 check_macros

@@ -3,8 +3,9 @@
 create_clock -name core_clk -period 12.5 [get_ports core_clk]
 
 # clock gates of the configuration clocks
-# The layout clones u_cfg_gate into one gate for each group of about 16 nearby
-# registers, so cfg_clk is defined on the outputs of all of them.
+# The layout clones u_cfg_gate into one gate for each placed cluster of at most
+# 15 nearby registers (flow/clock_tree.tcl), so cfg_clk is defined on the
+# outputs of all of them.
 set cfg_gate_out {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *] {
     switch -glob -- [get_full_name $gate] {
