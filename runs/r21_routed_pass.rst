@@ -168,5 +168,18 @@ not segments; it now lists each segment narrower than the rule beyond a pin
 stub. On this database it finds one, on the ``core_clk`` port net (met4 at
 0.3 um for 11.4 um, the net that is not given the rule).
 
+Side sign-off
+=============
+
+``signoff run`` (1.6d, ``-j 8``) ran on a copy of the checkout holding r21's
+final database before the antenna round; it is not a recorded run, and the
+session ended before its timing, clock, electrical, routing and DRC checks
+finished. Finished: design, size, structure, bench, equiv, coverage, rtl,
+crossings and grid PASS; antenna OPEN with 445 nets (worst ``net11978`` on met3
+at ratio 977, limit 400); lvs OPEN with no short but 76 opens, every one on a
+trunk net (``clktap_0_0_clk`` in 2 pieces, ``clktap_0_1_clk`` in 3, and
+``clktree_1_3_clk`` among them). r16 had 437 shorts and no open. The opens on
+the double-width trunk nets are not yet traced.
+
 Pictures: ``runs/r21_layout.png`` (routed, without fill), and
 ``runs/r21_clock_tree.png`` (clock nets and clock cells).
