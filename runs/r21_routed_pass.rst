@@ -117,7 +117,9 @@ height, with the most (184 of 801) at y = 1,250 to 1,500 um, where the detailed
 router made its detours. A global route with some room left on met3 and met4
 thus points at the region that the detailed router cannot fit, and it is the
 measure by which a placement change for the next pass is judged, well before
-detailed routing. The router's last passes were slow: passes 0 to 9 took
+detailed routing. The committed check (``make grt-headroom``, ``scripts/grt_headroom.tcl``)
+repeated it on r21's database after hold repair (2 threads): ``grt_headroom: 854
+edges of overflow``, exit status 1. The router's last passes were slow: passes 0 to 9 took
 1 h 41 min, and passes 10 to 32 another 1 h 40 min for the last 823 violations.
 
 Clock trunk on met1 and met2
