@@ -305,6 +305,44 @@ proc drive_pins {prefix master pins x y run pin_cap wire_cap max_load} {
     return $inputs
 }
 
+# Second-level runs, each on a row of its own. drive_pins puts every buffer of
+# the level on the trunk line, so their runs to the taps lay side by side in the
+# same rows: in r21 the global router gave those rows' met3 to 21 double-width
+# nets, and the detailed router laid 9.2 mm of them on met1
+# (runs/r21_clock_trunk.rpt). Each buffer of a side, in the order of its index
+# (that is, of its tap), moves to its own row, step um apart and centred on the
+# trunk line, and the tap buffers it drives move to the same row, so that each
+# run is straight and has a row to itself. Returns the number of runs moved.
+proc spread_runs {prefix centre_x trunk_y step} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set sides [list {} {}]
+    foreach inst [$block getInsts] {
+        if {![regexp "^${prefix}_(\\d+)\$" [$inst getName] -> index]} continue
+        set side [expr {[lindex [$inst getLocation] 0] > $centre_x * $dbu ? 1 : 0}]
+        lset sides $side [concat [lindex $sides $side] [list [list $index $inst]]]
+    }
+    set moved 0
+    foreach members $sides {
+        set members [lsort -integer -index 0 $members]
+        set count [llength $members]
+        set slot 0
+        foreach member $members {
+            set inst [lindex $member 1]
+            set y [expr {$trunk_y + ($slot - ($count - 1) / 2.0) * $step}]
+            place_at $inst [expr {double([lindex [$inst getLocation] 0]) / $dbu}] $y
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                place_at $load [expr {double([lindex [$load getLocation] 0]) / $dbu}] $y
+            }
+            incr slot
+            incr moved
+        }
+    }
+    return $moved
+}
+
 # Late arrival of the rising core_clk edge at every register, latch and SRAM
 # clock pin, as scripts/clock_latency.tcl counts it: {pin arrival slew}, earliest first
 proc sink_arrivals {} {

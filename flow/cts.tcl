@@ -154,6 +154,9 @@ set tap_buffers 0
 foreach inputs $tap_inputs { incr tap_buffers [llength $inputs] }
 puts "cts: trunk at y [format %.1f $trunk_y] um, [llength $first_inputs] first-level buffers, [llength [concat {*}$side_inputs]] second-level, $tap_buffers tap buffers, $feeders feeders"
 
+# each second-level run on a row of its own, 14 um apart
+puts "cts: [spread_runs clktree_1 $centre_x $trunk_y 14.0] second-level runs on rows of their own"
+
 # legalise the tree with the cells around it
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {1000 600}
