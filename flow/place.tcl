@@ -77,9 +77,22 @@ foreach inst [$block getInsts] {
 }
 puts "place: $channels routing channels beside the centre gaps"
 
+# A partial blockage at half density over the top of the centre column. At
+# plain placement the lane array's hub filled it (x 2,450 to 2,800 um), met3
+# filled, and the detailed router detoured lane nets by up to 5 mm there; the
+# global route with met3 and met4 adjusted by 0.15 and 0.10 overflowed there by
+# 854 edges (runs/r21_routed_pass.rst). The global placer fills half the sites
+# under a blockage of maximum density 50% with dummy cells.
+set hot [odb::dbBlockage_create $block [expr {int(2300 * $dbu)}] [expr {int(1200 * $dbu)}] \
+             [expr {int(2900 * $dbu)}] [$core yMax]]
+$hot setMaxDensity 50.0
+puts "place: partial blockage at [$hot getMaxDensity]% over the top of the centre column"
 set_placement_padding -global -left 1 -right 1
 global_placement -density 0.38
 set_placement_padding -global -left 0 -right 0
+# The detailed placer takes the blockage as a full one, so it guides the global
+# placer only.
+odb::dbBlockage_destroy $hot
 
 # The macros launch dout0 on the falling edge, so their read registers have half
 # a cycle and go beside the pins. The placer would draw them to their loads.
