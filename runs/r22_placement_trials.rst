@@ -1,0 +1,112 @@
+=====================================================================
+r22: second-level clock runs spread, and two placements of the hub
+=====================================================================
+
+Why
+===
+
+r21 routed to 0 router violations, but the detailed router detoured lane nets
+by up to 5 mm in the top of the centre column, where met3 was full, and setup
+on the routed database's own extraction fell to -3.580 ns at ss
+(``runs/r21_routed_pass.rst``). A global route of r21's database after hold
+repair with met3 and met4 held to 0.15 and 0.10 of headroom (``make
+grt-headroom``) left 854 edges of overflow, most of them in that column. r21's
+21 second-level clock runs also lay side by side on the trunk line, and 29.5%
+of the trunk ended on met1 and met2 (``runs/r21_clock_trunk.rpt``).
+
+The machine had been replaced, so this pass started from a clean build of
+commit ``c5e12dd`` (synthesis to the power grid on 8 threads).
+
+What changed
+============
+
+- ``c5e12dd`` (all trials): the clock tree moves each second-level buffer of a
+  side, in the order of its tap, to a row of its own, 14 um apart and centred on
+  the trunk line, with the tap buffers that it drives, so that every run is
+  straight and has a row to itself (``spread_runs`` in ``flow/clock_tree.tcl``).
+  The tree step reports ``cts: 23 second-level runs on rows of their own``
+  (trial rd) and 20 (trial blk). The trunk's layers on a routed database are
+  not measured yet.
+- Trial rd (branch ``place-rd``, not kept): routability-driven global
+  placement (``global_placement -routability_driven``, the placer's own wire
+  density estimate), with met1 to met4 adjusted by 0.45, 0.35, 0.15 and 0.10.
+- Trial blk (branch ``place-blk``, commit ``f554a9f``): plain global placement
+  with a placement blockage of maximum density 50% over x = 2,300 to 2,900 um,
+  y = 1,200 um to the core's top edge, removed again before legalisation. The
+  global placer fills half of the sites under such a blockage with dummy cells
+  (``PlacerBase::initInstsForUnusableSites`` in OpenROAD's gpl), so the hub is
+  held to half density there. The first run of this trial kept the blockage
+  through legalisation, which took it as a full blockage and failed on 206
+  lane-array cells (``DPL-0036``); the blockage is now removed after global
+  placement.
+
+Both trials ran through hold repair on 8 threads, side by side (trial rd on
+cores 0 to 7, trial blk on cores 8 to 14).
+
+Figures
+=======
+
+Each figure is from the named trial's logs and reports. Headroom is ``make
+grt-headroom``'s check (``scripts/grt_headroom.tcl``) on the database after
+hold repair; its summary by tile is ``scripts/congestion_summary.py`` on the
+check's congestion report.
+
+================================  ===========  ============  ==========
+figure                            r21          trial rd      trial blk
+================================  ===========  ============  ==========
+global placement                  -            150 s         77 s
+clock tree, setup after repair    -            -0.016 ns     -1.276 ns
+hold stage at ss, setup / hold    -            -0.016/+0.050 -1.087/+0.069
+sinks' insertion at the tree step -            3.337-3.869   3.296-3.873
+headroom route, overflow (edges)  854          1,157         280
+headroom route, wire              12.72 m      13.09 m       13.41 m
+headroom route, run time          about 60 min 11 min 44 s   23 min 57 s
+flow global route, overflow       0            0             0
+flow global route, wire           11.17 m      11.95 m       11.34 m
+flow global route, setup / hold   +0.078/+0.084 -0.167/+0.040 -0.612/+0.097
+================================  ===========  ============  ==========
+
+r21's headroom route ran on 2 threads, the trials' on 8 and 7.
+
+Where the overflow lies (``scripts/congestion_summary.py``; overflow by
+500 x 250 um tile, x from the west edge):
+
+- r21: x = 2,500 to 2,750 um over the whole height, the most (184 of 801
+  markers) at y = 1,250 to 1,500 um, the top of the centre column.
+- Trial rd: 1,020 of 1,125 at x = 1,000 to 1,500 um over the whole height, and
+  607 of them on edges without capacity, over the east ends of the SRAMs
+  ``u_ccr_bank0`` and ``u_chol_bank1`` (x = 753 to 1,437 um): the band is only
+  700 um tall west of x = 1,437 um, the builder, the regenerator and lane 3
+  meet there, and the router sent nets over the macros' ends when the band's
+  rows were full. None is left in the top of the centre column.
+- Trial blk: 253 edges, spread over x = 1,400 to 2,800 um; the most (105) in
+  one column at x = 2,600 to 2,700 um over the whole height, where the hub
+  (centred at x = 2,517 um) meets lanes 0 and 1 (x = 2,720 and 3,010 um).
+
+The placer's routability mode did not reach its target: its estimate
+stayed at 1.46 (target 1.01) after three rounds, and it went back to the
+second round's inflation (8.7%). Its own report counts 40% of the tiles as
+over capacity with these adjustments.
+
+Trial blk's setup miss is one endpoint, ``u_factorizer/pivot_low_seen``, from
+the hub's stage-4 lane register ``u_lanes/lane4[1]``: its path carries two
+chains of eight and nine wire buffers (about 4.4 ns), so the register and its
+logic stand about 2 mm apart. The factorizer serves SRAMs at both ends of the
+core (``u_chol_bank0`` and ``u_chol_bank1`` west, ``u_chol_bank2`` east) and
+is spread over 930 um (area-weighted standard deviation of its cells' x). Every other
+endpoint had +0.10 ns or more at the flow's global route. Trial rd's worst
+endpoints at its global route were the read registers of ``u_chol_bank1``
+(-0.68 ns before the trunk reroute), at the congested west end of the band.
+
+Decision
+========
+
+Trial blk is kept (merged into main): it has the least overflow with headroom
+(280 edges against 854), no overflow in the top of the centre column, and its
+one setup miss is a single path for the ECO's repair. Trial rd is not kept.
+Both checks still fail: the headroom route is not free of overflow, and
+``make grt-headroom`` exits 1 on trial blk.
+
+Trial blk's routing was started from its global route on 14 threads
+(``make gds ROUTE_THREADS=14 ROUTE_ITERATIONS=1``, as r21); its outcome is
+recorded below when it is known.
