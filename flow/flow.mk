@@ -73,7 +73,7 @@ pdn: scan
 
 place: pdn
 	@QT_QPA_PLATFORM=offscreen $(RUN_STAGE) place $(PLACED_ODB) \
-	    $(FLOW_RESULTS)/4_pdn.odb flow/place.tcl flow/sram_reads.tcl $(STAGE_TCL) $(SDC_FILES) $(GRADE_VIEWS) -- $(OPENROAD_RUN) flow/place.tcl
+	    $(FLOW_RESULTS)/4_pdn.odb flow/place.tcl flow/sram_reads.tcl flow/transport_registers.tcl $(STAGE_TCL) $(SDC_FILES) $(GRADE_VIEWS) -- $(OPENROAD_RUN) flow/place.tcl
 
 stitch: place
 	@$(RUN_STAGE) stitch $(STITCHED_ODB) \

@@ -98,6 +98,8 @@ odb::dbBlockage_destroy $hot
 # a cycle and go beside the pins. The placer would draw them to their loads.
 source flow/sram_reads.tcl
 puts "place: [place_sram_read_registers] SRAM read registers beside their pins"
+source flow/transport_registers.tcl
+puts "place: [place_transport_registers {{{u_factorizer/pivot_low_seen$_DFF_PN0_} {u_factorizer/pivot_clamp$_DFF_PN0_}}}] transport registers along their route"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
