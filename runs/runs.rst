@@ -61,9 +61,16 @@ r20  rebuilt tree, six stages    hold (ss)      -0.105  -0.1      +0.056   -    
 r20  rebuilt tree, six stages    global route   +0.082  0         +0.090   0         -       847,947
 r21  trunk by name, HEAD         global route   +0.078  0         +0.084   0         -       847,947
 r21  2 passes (0 and 1)          det. route 1   -       -         -        -         81,408  847,947
-r21  ECO, before repair         ECO (max RC)   -0.920  -2.2      +0.056   -         -       847,947
-r21  ECO repair, before route   ECO (max RC)   -0.197  -0.2      +0.090   -         -       847,947
-r21  ECO route, 33 passes       ECO (max RC)   -3.580  -100.3    -0.393   -         0       847,947
+r21  ECO, before repair          ECO (max RC)   -0.920  -2.2      +0.056   -         -       847,947
+r21  ECO repair, before route    ECO (max RC)   -0.197  -0.2      +0.090   -         -       847,947
+r21  ECO route, 33 passes        ECO (max RC)   -3.580  -100.3    -0.393   -         0       847,947
+r22  rd: routability-driven      hold (ss)      -0.016  -0.04     +0.050   1,157 h   -       847,947
+r22  rd: routability-driven      global route   -0.167  -0.2      +0.040   0         -       847,947
+r22  blk: hub blockage 50%       hold (ss)      -1.087  -1.1      +0.069   280 h     -       847,947
+r22  blk: hub blockage 50%       global route   -0.612  -0.6      +0.097   0         -       847,947
+r22  blk: 2 passes (0 and 1)     det. route 1   -       -         -        -         79,185  847,947
+r22  pivot flag registers        hold (ss)      +0.059  0         +0.056   -         -       847,947
+r22  pivot flag registers        global route   +0.055  0         +0.127   0         -       847,947
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -113,3 +120,10 @@ r21 is HEAD with the trunk found by name, to global routing
 violations, finish and GDS (``runs/r21_routed_pass.rst``); its last row is on the
 routed database's own extraction, where detours of lane nets in the congested
 top of the centre column cost 3.4 ns.
+r22 (``runs/r22_placement_trials.rst``) spreads the second-level clock runs
+and tries two placements of the lane array's hub: rd (routability-driven, not
+kept) and blk (a half-density blockage over the top of the centre column,
+kept); "h" marks the overflow of the headroom route (``make grt-headroom``)
+in place of the flow's. blk's routing was stopped after its two bounded passes
+for the pivot row, which is blk with the pivot clamp flag's two registers
+placed along their route (commit ``cd866b5``).

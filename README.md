@@ -44,7 +44,19 @@ on met1 and met2 beside them; and its antenna round stopped (445 nets). A
 global route with some room left on met3 and met4 shows the same region
 congested, so the placement change for the next pass is judged there. The
 antenna repair after routing is now a stage of its own, with the flag whose
-absence stopped r17's and r21's rounds. The open items are in
+absence stopped r17's and r21's rounds.
+
+r22 (`runs/r22_placement_trials.rst`) judged two placements of the lane
+array's hub by that route (`make grt-headroom`): a half-density placement
+blockage over the top of the centre column cut its overflow from 854 edges to
+280 and removed it from that region, and is kept; routability-driven placement
+moved it to the west end of the band (1,157 edges) and is not kept. The
+second-level clock runs now each have a row of their own, and the pivot clamp
+flag's two registers are placed along their route, which took the one setup
+miss of the blockage trial (-0.612 ns at global routing) to +0.055 ns. HEAD
+reaches global routing with no overflow at +0.055 ns setup and +0.127 ns hold
+at ss; its detailed route is under way and not yet recorded. The headroom check
+still fails, so the congestion work is not finished. The open items are in
 `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
@@ -84,7 +96,8 @@ sign-off ceiling is 250,000 cells.
 | clock arrivals at the clock-tree stage, ss, late arrival over every sink | 0.7 ns skew, 4.0 ns insertion | 3.298 to 3.780 ns over 16,054 sinks, skew 0.482 ns, worst clock-pin slew 0.235 ns (estimates) | r20 (HEAD's tree) |
 | setup / hold after the tree and hold repair, placement parasitics | 0 | ss -0.105 ns / +0.056 ns (r16: -0.453 ns on the sample port's ready) | r20 |
 | global route overflow | 0 | 0 edges (r11: 1,102; r07: 25) | r15, r16, r19, r20 |
-| setup / hold on global-route parasitics, ss | 0 | +0.082 ns / +0.090 ns after the repair at global routing; 262 pins in the electrical report (r16: -0.316 / +0.016 ns, 1,550) | r20 |
+| global route with met3 and met4 held to 0.15 and 0.10 (`make grt-headroom`) | 0 | 280 edges with the hub blockage, open (r21: 854; routability-driven placement: 1,157) | r22 trial blk |
+| setup / hold on global-route parasitics, ss | 0 | +0.055 ns / +0.127 ns after the repair at global routing and the trunk's reroute (r20: +0.082 / +0.090 ns; r16: -0.316 / +0.016 ns) | r22, HEAD's flow |
 | clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | ss: skew 1.079 ns, insertion 2.985 to 4.064 ns, open; tt: skew 0.619 ns, insertion 1.619 to 2.238 ns | `scripts/clock_latency.tcl` on the hand-off SPEF (r16) |
 | detailed route on met1 to met4 | clean | 0 violations after 2 bounded passes and 33 in the ECO stage (3 h 21 min); lane nets in the top of the centre column detour by up to 5.1 mm, open | r21 (r16: 5,325 after 5 bounded passes) |
 | setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | -3.580 / -0.393 ns, open, from the detours (-0.197 / +0.090 ns before rerouting); 728 pins over the slew limit | r21 ECO stage report |
@@ -163,6 +176,7 @@ clone.
 | `make scan-capture` | scan capture simulation of the routed netlist against the synthesized one, and of a copy with one gate enable tied low, which must fail |
 | `make reset-xcheck` | four-state Icarus simulation: no control output unknown after each reset |
 | `make grt-headroom` | global route of the database after hold repair with met3 and met4 adjusted by 0.15 and 0.10; fails on overflow. It judges a placement before detailed routing: r21 routed clean globally at full capacity, and its detailed route detoured in the region that this route shows congested |
+| `scripts/congestion_summary.py REPORT` | where a global route's overflow lies: by 500 x 250 um tile, on edges without capacity (over macros), and by unit of the nets on congested edges; for the congestion reports of `make grt-headroom` and `make grt` |
 | `make bench`, `make cases` | own quick bench runner; vectors from the model |
 
 Each flow stage reruns when the content of its inputs or its command changes.
