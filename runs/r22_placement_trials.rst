@@ -108,5 +108,36 @@ Both checks still fail: the headroom route is not free of overflow, and
 ``make grt-headroom`` exits 1 on trial blk.
 
 Trial blk's routing was started from its global route on 14 threads
-(``make gds ROUTE_THREADS=14 ROUTE_ITERATIONS=1``, as r21); its outcome is
-recorded below when it is known.
+(``make gds ROUTE_THREADS=14 ROUTE_ITERATIONS=1``, as r21). Its two bounded
+passes left 150,625 and 79,185 violations (r21: 81,408 after the same two
+passes) in 31 min 24 s with pin access; it was stopped at the start of its
+ECO stage for the pivot run below.
+
+The pivot clamp flag's registers (HEAD, ``cd866b5``)
+=====================================================
+
+Trial blk's one setup miss came from both of the flag's registers standing
+beside the sequencer (x = 80 um), so the first one's input ran 2.4 mm through
+nine wire buffers. ``flow/transport_registers.tcl`` now puts the first register
+beside the cell that drives it and the second halfway to its loads, after
+global placement::
+
+    place: u_factorizer/pivot_low_seen$_DFF_PN0_ at (1668, 1020) um,
+    u_factorizer/pivot_clamp$_DFF_PN0_ at (882, 992) um, its loads at (97, 965) um
+
+The rest of the placement is trial blk's. From the same build:
+
+================================  ============  ============
+figure                            trial blk     HEAD (pivot)
+================================  ============  ============
+placed, after repair, setup ss    -1.476 ns     -0.736 ns
+hold stage at ss, setup / hold    -1.087/+0.069 +0.059/+0.056
+flow global route, overflow       0             0
+flow global route, setup / hold   -0.612/+0.097 +0.055/+0.127
+headroom route, overflow (edges)  280           216
+headroom route, wire              13.41 m       13.29 m
+================================  ============  ============
+
+HEAD's headroom route (7 threads, 26 min 08 s) leaves 216 edges of overflow,
+most of it again in the column x = 2,500 to 3,000 um (112 of 173 by tile), so
+``make grt-headroom`` still fails.
