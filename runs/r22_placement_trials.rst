@@ -141,3 +141,53 @@ headroom route, wire              13.41 m       13.29 m
 HEAD's headroom route (7 threads, 26 min 08 s) leaves 216 edges of overflow,
 most of it again in the column x = 2,500 to 3,000 um (112 of 173 by tile), so
 ``make grt-headroom`` still fails.
+
+HEAD routed (build of ``cd866b5``)
+==================================
+
+From HEAD's global route, in the same build: ``make route ROUTE_THREADS=8
+ROUTE_ITERATIONS=1`` (two bounded passes, while CI ran on the other cores),
+then the ECO stage and on with ``ROUTE_THREADS=14``.
+
+- Route stage, 3,223 s on 8 threads: 148,523 violations after pass 0 and
+  78,185 after pass 1 (r21: 81,408).
+- ECO stage, 4,970 s on 14 threads (r21: 14,309 s on 13): 24 ports got a
+  buffer (``test_mode`` by hand), 38 buffers in 229 nets from the slew repair,
+  613 cells added or resized, the wires of 10,436 nets around 6,736 cells
+  removed. The router then took 20 passes (0 to 19) to 0 violations: 124,677,
+  80,829, 77,774, 20,749, 5,432, 2,517, 1,414, 972, 687, 604, 274, ..., 70, 14,
+  12, 12, 4, 1, 0 (r21: 33 passes).
+
+Timing at ss on the kit's maximum-RC extraction (``flow/eco_report.tcl``,
+``eco_timing.rpt``):
+
+=========================================  ==============  ==============
+point                                      r21             r22 (HEAD)
+=========================================  ==============  ==============
+before repair (bounded route's wires)      -0.920 / +0.056 -0.037 / +0.062
+after repair, before routing               -0.197 / +0.090 +0.071 / +0.115
+after the ECO's reroute, own extraction    -3.580 / -0.393 -0.042 / -0.238
+TNS after the reroute                      -100.3          -0.042
+pins over slew or capacitance              745             460
+=========================================  ==============  ==============
+
+Setup and hold in ns. After the reroute, one endpoint misses setup,
+``u_builder/state[2]`` (-0.042 ns); the hold misses (TNS -7.418 ns) are scan
+data inputs of lane 0's operand-file registers, worst
+``u_lanes/g_lane[0].u_lane/g_word[36].value[17]/SCD`` at -0.238 ns, a shift
+path between neighbouring registers whose clocks moved apart with the
+reroute. The worst slew is 3.47 ns (``u_lanes/g_lane[1].u_lane/_17474_/Y``),
+against 5.15 ns in r21. No repair ran after the reroute.
+
+Clock trunk (``runs/r22_clock_trunk.rpt``, ``scripts/clock_trunk.py`` on the
+ECO database): 124 nets, 92.9 mm; 12.8% on met1 and 9.4% on met2, 22.2% in
+all against r21's 29.5%, with 845 segments longer than a 5 um pin stub (r21:
+1,124). By net class (the same walk over the wires, summed by name): the
+second-level and first-level nets (``clktree_*``) have 5.66 mm on met1 and
+0.79 mm on met2 (r21: 9.2 mm on met1), the tap nets 6.20 mm on met1 and
+7.90 mm on met2 (r21: 6.8 and 9.9 mm). Rows of their own reduced the
+second-level runs' met1 by about 40%, but the detailed router still leaves
+the guides of clock nets for met1 and met2, so the trunk check still fails.
+
+The antenna stage (``make eco-antenna``) ran next: round 1 found 418 nets over
+the rule.
