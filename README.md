@@ -55,8 +55,13 @@ second-level clock runs now each have a row of their own, and the pivot clamp
 flag's two registers are placed along their route, which took the one setup
 miss of the blockage trial (-0.612 ns at global routing) to +0.055 ns. HEAD
 reaches global routing with no overflow at +0.055 ns setup and +0.127 ns hold
-at ss; its detailed route is under way and not yet recorded. The headroom check
-still fails, so the congestion work is not finished. The open items are in
+at ss, and routed to 0 router violations in 20 ECO passes (83 min on 14
+threads, against r21's 33 passes and 4 h): on its own extraction setup misses
+by 0.042 ns on one endpoint and hold by 0.238 ns on scan shift paths in lane 0,
+against r21's -3.580 and -0.393 ns, with 460 pins over slew or capacitance and
+no repair after the reroute. 22.2% of the clock trunk is still on met1 and met2
+(r21: 29.5%). The headroom check still fails (216 edges), so the congestion work
+is not finished, and r22 has no sign-off run yet. The open items are in
 `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
@@ -99,10 +104,10 @@ sign-off ceiling is 250,000 cells.
 | global route with met3 and met4 held to 0.15 and 0.10 (`make grt-headroom`) | 0 | 280 edges with the hub blockage, open (r21: 854; routability-driven placement: 1,157) | r22 trial blk |
 | setup / hold on global-route parasitics, ss | 0 | +0.055 ns / +0.127 ns after the repair at global routing and the trunk's reroute (r20: +0.082 / +0.090 ns; r16: -0.316 / +0.016 ns) | r22, HEAD's flow |
 | clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | ss: skew 1.079 ns, insertion 2.985 to 4.064 ns, open; tt: skew 0.619 ns, insertion 1.619 to 2.238 ns | `scripts/clock_latency.tcl` on the hand-off SPEF (r16) |
-| detailed route on met1 to met4 | clean | 0 violations after 2 bounded passes and 33 in the ECO stage (3 h 21 min); lane nets in the top of the centre column detour by up to 5.1 mm, open | r21 (r16: 5,325 after 5 bounded passes) |
-| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | -3.580 / -0.393 ns, open, from the detours (-0.197 / +0.090 ns before rerouting); 728 pins over the slew limit | r21 ECO stage report |
+| detailed route on met1 to met4 | clean | 0 violations after 2 bounded passes and 20 in the ECO stage (83 min on 14 threads; r21: 33 passes, 3 h 21 min, with detours of up to 5.1 mm) | r22, HEAD (r16: 5,325 after 5 bounded passes) |
+| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | -0.042 / -0.238 ns, open (+0.071 / +0.115 ns before rerouting); 460 pins over slew or capacitance, worst slew 3.47 ns (r21: -3.580 / -0.393 ns, 745 pins) | r22 ECO stage report |
 | antennas | clean | 445 nets after the ECO's routing, open: the antenna round stopped in the router (DRT-0352, cause found and fixed in the new stage, not yet run to the end); r16: 345 nets by sign-off | r21 ECO stage |
-| clock trunk on met3 and met4 at double width | all of it | 127 nets, 93.0 mm: 70.5% on met3 and met4, 29.5% on met1 and met2 (1,124 segments over 5 um), open (r16: 7.6% on 104 nets) | `runs/r21_clock_trunk.rpt` |
+| clock trunk on met3 and met4 at double width | all of it | 124 nets, 92.9 mm: 77.8% on met3 and met4, 22.2% on met1 and met2 (845 segments over 5 um), open (r21: 29.5%; r16: 7.6% on 104 nets) | `runs/r22_clock_trunk.rpt` (ECO database) |
 | scan shift through all 8 chains, routed netlist | pass | SCAN PASS | `make scan-check` (r16) |
 | scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r16 netlist: CAPTURE PASS (0 mismatches, 128 masked, 3,257 flops changed by the capture) in 476 s, mutant CAPTURE FAIL (11 mismatches) in 506 s, with the logic held at X during shift; before that both stopped at the 900 s limit | `make scan-capture` at commit `13931b0` (r16) |
 | scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 2,005 flops (16,040), 1 lockup latch | stitch stage and floorplan and scan check (r16) |
