@@ -180,7 +180,7 @@ reroute. The worst slew is 3.47 ns (``u_lanes/g_lane[1].u_lane/_17474_/Y``),
 against 5.15 ns in r21. No repair ran after the reroute.
 
 Clock trunk (``runs/r22_clock_trunk.rpt``, ``scripts/clock_trunk.py`` on the
-ECO database): 124 nets, 92.9 mm; 12.8% on met1 and 9.4% on met2, 22.2% in
+ECO database): 124 nets, 92.9 mm; 12.8% on met1 and 9.4% on met2, 22.1% in
 all against r21's 29.5%, with 845 segments longer than a 5 um pin stub (r21:
 1,124). By net class (the same walk over the wires, summed by name): the
 second-level and first-level nets (``clktree_*``) have 5.66 mm on met1 and

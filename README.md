@@ -59,7 +59,7 @@ at ss, and routed to 0 router violations in 20 ECO passes (83 min on 14
 threads, against r21's 33 passes and 4 h): on its own extraction setup misses
 by 0.042 ns on one endpoint and hold by 0.238 ns on scan shift paths in lane 0,
 against r21's -3.580 and -0.393 ns, with 460 pins over slew or capacitance and
-no repair after the reroute. 22.2% of the clock trunk is still on met1 and met2
+no repair after the reroute. 22.1% of the clock trunk is still on met1 and met2
 (r21: 29.5%). The headroom check still fails (216 edges), so the congestion work
 is not finished, and r22 has no sign-off run yet. The open items are in
 `signoff/pending`. `LANES` is 4.
@@ -107,7 +107,7 @@ sign-off ceiling is 250,000 cells.
 | detailed route on met1 to met4 | clean | 0 violations after 2 bounded passes and 20 in the ECO stage (83 min on 14 threads; r21: 33 passes, 3 h 21 min, with detours of up to 5.1 mm) | r22, HEAD (r16: 5,325 after 5 bounded passes) |
 | setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | -0.042 / -0.238 ns, open (+0.071 / +0.115 ns before rerouting); 460 pins over slew or capacitance, worst slew 3.47 ns (r21: -3.580 / -0.393 ns, 745 pins) | r22 ECO stage report |
 | antennas | clean | 445 nets after the ECO's routing, open: the antenna round stopped in the router (DRT-0352, cause found and fixed in the new stage, not yet run to the end); r16: 345 nets by sign-off | r21 ECO stage |
-| clock trunk on met3 and met4 at double width | all of it | 124 nets, 92.9 mm: 77.8% on met3 and met4, 22.2% on met1 and met2 (845 segments over 5 um), open (r21: 29.5%; r16: 7.6% on 104 nets) | `runs/r22_clock_trunk.rpt` (ECO database) |
+| clock trunk on met3 and met4 at double width | all of it | 124 nets, 92.9 mm: 77.9% on met3 and met4, 22.1% on met1 and met2 (845 segments over 5 um), open (r21: 29.5%; r16: 7.6% on 104 nets) | `runs/r22_clock_trunk.rpt` (ECO database) |
 | scan shift through all 8 chains, routed netlist | pass | SCAN PASS | `make scan-check` (r16) |
 | scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r16 netlist: CAPTURE PASS (0 mismatches, 128 masked, 3,257 flops changed by the capture) in 476 s, mutant CAPTURE FAIL (11 mismatches) in 506 s, with the logic held at X during shift; before that both stopped at the 900 s limit | `make scan-capture` at commit `13931b0` (r16) |
 | scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 2,005 flops (16,040), 1 lockup latch | stitch stage and floorplan and scan check (r16) |
