@@ -189,5 +189,24 @@ second-level and first-level nets (``clktree_*``) have 5.66 mm on met1 and
 second-level runs' met1 by about 40%, but the detailed router still leaves
 the guides of clock nets for met1 and met2, so the trunk check still fails.
 
-The antenna stage (``make eco-antenna``) ran next: round 1 found 418 nets over
-the rule.
+The antenna stage (``make eco-antenna``, 635 s) ran next. Round 1 found 418
+nets over the rule, added diodes and rerouted; the router went from 11,692 to
+408 violations in three passes and then stopped in its connectivity check::
+
+    Error: clktap_0_6_clk 3 pin not visited #guides = 78
+    Error: clktree_1_4_clk 1 pin not visited #guides = 163
+    ...
+    [ERROR DRT-0206] checkConnectivity error.
+    eco_antenna: ROUND FAILED in round 1, the database of the round before stands: DRT-0206
+
+All 41 unvisited-pin errors are on double-width trunk nets (``clktap_*``,
+``clktree_*``), one of which (``clktree_0_1_clk``) had a new diode. The round
+takes the trunk's rule off while the repair routes globally and puts it back
+for the detailed router, as the flow's global routing does; here, in an
+incremental route on a routed database, the router left pins of those nets
+unreached. r21's LVS opens were also all on trunk nets. The stage kept the ECO
+database, so the final database has the 418 antenna nets, and finish and GDS
+ran on it (21 s and 22 s).
+
+Pictures: ``runs/r22_layout.png`` (``flow/finish.tcl``'s picture of the final
+database) and ``runs/r22_clock_tree.png`` (``scripts/clock_picture.tcl``).
