@@ -106,7 +106,7 @@ sign-off ceiling is 250,000 cells.
 | clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | ss: skew 1.079 ns, insertion 2.985 to 4.064 ns, open; tt: skew 0.619 ns, insertion 1.619 to 2.238 ns | `scripts/clock_latency.tcl` on the hand-off SPEF (r16) |
 | detailed route on met1 to met4 | clean | 0 violations after 2 bounded passes and 20 in the ECO stage (83 min on 14 threads; r21: 33 passes, 3 h 21 min, with detours of up to 5.1 mm) | r22, HEAD (r16: 5,325 after 5 bounded passes) |
 | setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | -0.042 / -0.238 ns, open (+0.071 / +0.115 ns before rerouting); 460 pins over slew or capacitance, worst slew 3.47 ns (r21: -3.580 / -0.393 ns, 745 pins) | r22 ECO stage report |
-| antennas | clean | 445 nets after the ECO's routing, open: the antenna round stopped in the router (DRT-0352, cause found and fixed in the new stage, not yet run to the end); r16: 345 nets by sign-off | r21 ECO stage |
+| antennas | clean | 418 nets after the ECO's routing, open: the antenna stage's round stopped in the router's connectivity check, with pins of double-width trunk nets unreached (DRT-0206), and the stage kept the ECO database (r21: 445 nets, round stopped with DRT-0352; r16: 345 nets by sign-off) | r22 antenna stage |
 | clock trunk on met3 and met4 at double width | all of it | 124 nets, 92.9 mm: 77.9% on met3 and met4, 22.1% on met1 and met2 (845 segments over 5 um), open (r21: 29.5%; r16: 7.6% on 104 nets) | `runs/r22_clock_trunk.rpt` (ECO database) |
 | scan shift through all 8 chains, routed netlist | pass | SCAN PASS | `make scan-check` (r16) |
 | scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r16 netlist: CAPTURE PASS (0 mismatches, 128 masked, 3,257 flops changed by the capture) in 476 s, mutant CAPTURE FAIL (11 mismatches) in 506 s, with the logic held at X during shift; before that both stopped at the 900 s limit | `make scan-capture` at commit `13931b0` (r16) |
