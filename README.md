@@ -8,7 +8,7 @@ at ss, 1.60 V, 100 C with an aging derate. The design, its arithmetic and its
 floorplan are in `doc/specification.rst`; ports and registers are in
 `doc/interface.rst`.
 
-![Layout of r21, routed to 0 router violations](runs/r21_layout.png)
+![Layout of r22 (HEAD), routed to 0 router violations](runs/r22_layout.png)
 
 ## Status
 
