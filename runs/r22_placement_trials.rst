@@ -210,3 +210,47 @@ ran on it (21 s and 22 s).
 
 Pictures: ``runs/r22_layout.png`` (``flow/finish.tcl``'s picture of the final
 database) and ``runs/r22_clock_tree.png`` (``scripts/clock_picture.tcl``).
+
+Antenna round: three tries by hand (not kept)
+=============================================
+
+Each try ran ``flow/eco_antenna.tcl`` in a copy of the build on the ECO
+database, changed as follows, on 8 threads:
+
+1. The trunk keeps its rule through the round: the global router dropped it on
+   several trunk nets (``GRT-0273 Disabled NDR (to reduce congestion)``) and the
+   router stopped as before, with 42 unreached pins on trunk nets (DRT-0206).
+2. The nets of every cell that the repair moved lose their wires (as in the
+   ECO stage): the repair had moved none (``890 cells new or moved, wires of 0
+   nets removed``, the 890 being its new diodes), so this could not be the
+   cause; the try was stopped.
+3. The trunk nets marked do-not-touch during the repair, so that it leaves
+   them alone: ``repair_antennas`` stops instead (``ODB-0373 Attempt to
+   connect iterm to dont_touch net clktap_2_4_clk``).
+
+18 of the 418 nets over the rule are trunk nets (``clktap_*``), and the side
+sign-off run below shows the trunk nets open in the ECO database already, so
+the round's router found opens that it had not made.
+
+Side sign-off on the final database (not a release or recorded run)
+===================================================================
+
+``signoff run signoff/joint_detector.toml -j 14 --out build/signoff-r22`` in
+the run's build (signoff 1.6d, the run's own ``signoff/pending``), started on
+the final database (the ECO database with fill, no diodes from the antenna
+stage). At the end of the session these checks had finished:
+
+- PASS: design, size, bench, structure, equiv, coverage, rtl, mutants,
+  placement (2,054 s).
+- OPEN: antenna, 418 nets (for example ``cr_data[3]`` on met3 at a scan data
+  input in the lane array, ratio 641 against 400); most of the nets named end
+  at scan data inputs (``SCD``) far from their driver.
+- OPEN: lvs, 10 of 11 items: no short, and 65 opens, all on double-width trunk
+  nets, for example ``clktap_0_1_clk is in 3 pieces, the smallest with
+  clkfeed_0_5/A (454.48, 455.60), ANTENNA_7381/DIODE``; r21 had 76 such opens.
+  The detailed router's connectivity check passed at the end of the ECO stage
+  and failed on trunk nets in the antenna round, so the opens are in the
+  routed database, not only in the GDS; their cause is not traced.
+
+The other checks (timing, clocks, electrical, routing, drc and the rest) had
+not finished, and the run does not count.
