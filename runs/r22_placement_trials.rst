@@ -228,9 +228,10 @@ database, changed as follows, on 8 threads:
    them alone: ``repair_antennas`` stops instead (``ODB-0373 Attempt to
    connect iterm to dont_touch net clktap_2_4_clk``).
 
-18 of the 418 nets over the rule are trunk nets (``clktap_*``), and the side
-sign-off run below shows the trunk nets open in the ECO database already, so
-the round's router found opens that it had not made.
+18 of the 418 nets over the rule are trunk nets (``clktap_*``). The side
+sign-off run below finds 65 opens on trunk nets in the final database, which
+has no diode from this stage, so the round's router may have found opens that
+it had not made.
 
 Side sign-off on the final database (not a release or recorded run)
 ===================================================================
@@ -248,9 +249,10 @@ stage). At the end of the session these checks had finished:
 - OPEN: lvs, 10 of 11 items: no short, and 65 opens, all on double-width trunk
   nets, for example ``clktap_0_1_clk is in 3 pieces, the smallest with
   clkfeed_0_5/A (454.48, 455.60), ANTENNA_7381/DIODE``; r21 had 76 such opens.
-  The detailed router's connectivity check passed at the end of the ECO stage
-  and failed on trunk nets in the antenna round, so the opens are in the
-  routed database, not only in the GDS; their cause is not traced.
+  The detailed router's connectivity check raised nothing at the end of the
+  ECO stage and failed on trunk nets in the antenna round, which suggests that
+  the opens are in the routed database and not only in the GDS; their cause is
+  not traced.
 
 The other checks (timing, clocks, electrical, routing, drc and the rest) had
 not finished, and the run does not count.
