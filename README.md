@@ -61,7 +61,11 @@ by 0.042 ns on one endpoint and hold by 0.238 ns on scan shift paths in lane 0,
 against r21's -3.580 and -0.393 ns, with 460 pins over slew or capacitance and
 no repair after the reroute. 22.1% of the clock trunk is still on met1 and met2
 (r21: 29.5%). The headroom check still fails (216 edges), so the congestion work
-is not finished, and r22 has no sign-off run yet. The open items are in
+is not finished. r22 has no recorded sign-off run: a side run on its final
+database had, by the session's end, passed design, size, bench, structure,
+equiv, coverage, rtl, mutants and placement, and found 418 antenna nets and,
+in LVS, no short but 65 opens, all on double-width clock trunk nets (r21: 76),
+whose cause is not traced; its antenna round stopped on the same trunk nets. The open items are in
 `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
