@@ -72,9 +72,9 @@ r22  blk: 2 passes (0 and 1)     det. route 1   -       -         -        -    
 r22  pivot flag registers        hold (ss)      +0.059  0         +0.056   -         -       847,947
 r22  pivot flag registers        global route   +0.055  0         +0.127   0         -       847,947
 r22  pivot: 2 passes (0, 1)      det. route 1   -       -         -        -         78,185  847,947
-r22  ECO, before repair           ECO (max RC)   -0.037  -0.04     +0.062   -         -       847,947
-r22  ECO repair, before route     ECO (max RC)   +0.071  0         +0.115   -         -       847,947
-r22  ECO route, 20 passes         ECO (max RC)   -0.042  -0.04     -0.238   -         0       847,947
+r22  ECO, before repair          ECO (max RC)   -0.037  -0.04     +0.062   -         -       847,947
+r22  ECO repair, before route    ECO (max RC)   +0.071  0         +0.115   -         -       847,947
+r22  ECO route, 20 passes        ECO (max RC)   -0.042  -0.04     -0.238   -         0       847,947
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
