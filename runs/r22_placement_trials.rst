@@ -249,10 +249,23 @@ stage). At the end of the session these checks had finished:
 - OPEN: lvs, 10 of 11 items: no short, and 65 opens, all on double-width trunk
   nets, for example ``clktap_0_1_clk is in 3 pieces, the smallest with
   clkfeed_0_5/A (454.48, 455.60), ANTENNA_7381/DIODE``; r21 had 76 such opens.
-  The detailed router's connectivity check raised nothing at the end of the
-  ECO stage and failed on trunk nets in the antenna round, which suggests that
-  the opens are in the routed database and not only in the GDS; their cause is
-  not traced.
+  The parasitics check (below) finds the same 65 nets with no or partial
+  parasitics on the database's own extraction, so the opens are in the routed
+  database, not only in the GDS. The detailed router's connectivity check
+  raised nothing at the end of the ECO stage and failed on trunk nets in the
+  antenna round. Their cause is not traced.
+- PASS: gatesim (24 runs), crossings, power, corners.
+- FAIL: parasitics, ``65 of 145427 loaded nets have no or partial parasitics
+  (unrouted or open?): clktap_0_0_clk, clktap_0_1_clk, ...`` at each corner.
+- OPEN: slack, 38 of 45 items. Setup misses only at ss in func, by 0.046 ns on
+  one endpoint (``u_sequencer/phase_bank`` to ``u_builder/state[2]``); tt and
+  ff pass. Hold misses in both modes at every corner on scan shift paths in
+  lane 0, worst ``g_word[44].value[5]/Q`` to ``g_word[36].value[17]/SCD``:
+  -0.238 ns at ss (84 endpoints), -0.119 ns at tt (80), -0.107 ns at ff (122).
+  These figures rest on clock nets with 65 open trunk nets, whose sinks'
+  arrivals are not those of a whole tree.
+- OPEN: electrical, 9 of 19 items: 482 pins over the slew limit at ss (worst
+  3.472 ns), 73 at tt, 15 at ff; 12 pins over capacitance at ss, 4 at tt.
 
-The other checks (timing, clocks, electrical, routing, drc and the rest) had
-not finished, and the run does not count.
+The clocks, routing and drc checks had not finished when the session ended,
+and the run does not count.

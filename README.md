@@ -63,9 +63,13 @@ no repair after the reroute. 22.1% of the clock trunk is still on met1 and met2
 (r21: 29.5%). The headroom check still fails (216 edges), so the congestion work
 is not finished. r22 has no recorded sign-off run: a side run on its final
 database had, by the session's end, passed design, size, bench, structure,
-equiv, coverage, rtl, mutants and placement, and found 418 antenna nets and,
-in LVS, no short but 65 opens, all on double-width clock trunk nets (r21: 76),
-whose cause is not traced; its antenna round stopped on the same trunk nets. The open items are in
+equiv, coverage, rtl, mutants, placement, gatesim, crossings, power and
+corners, and found 418 antenna nets and, in LVS, no short but 65 opens, all on
+double-width clock trunk nets (r21: 76), which the parasitics check finds open
+in the routed database too; their cause is not traced, and the antenna round
+stopped on the same nets. Its slack check misses setup by 0.046 ns on one
+endpoint at ss (tt and ff pass) and hold by 0.238 ns at ss on scan shift paths
+in lane 0, with 482 pins over the slew limit at ss. The open items are in
 `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
