@@ -1,16 +1,28 @@
 # Repair on the routed database: slew, capacitance, setup and hold at ss on
 # extracted parasitics, then detailed routing of the nets that changed.
+# The stage runs twice: the first pass on the bounded first route, the second
+# on the first pass's own extraction, since the first pass's reroute moves
+# nets (r22: hold +0.115 ns before its reroute, -0.238 ns after).
+# ECO_IN, ECO_OUT and ECO_TAG name the databases and reports of a pass.
 
 source flow/settings.tcl
 source flow/timing.tcl
+source flow/route_retry.tcl
 
-read_db $result_dir/8_route.odb
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "8_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "8_2_eco"}]
+set tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "eco"}]
+read_db $result_dir/$eco_in.odb
 set ::clock_tree_built 1
 load_timing ss_100C_1v60 flow
 set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 set_thread_count $threads
-read_spef $result_dir/8_route.spef
-report_timing_summary "eco before repair" $report_dir/eco_timing.rpt
+read_spef $result_dir/$eco_in.spef
+report_timing_summary "$tag before repair" $report_dir/${tag}_timing.rpt
+# The global router's layers, as at global routing: without them the
+# incremental routes took the trunk onto met1 and met2 (r22: 12.8% of the
+# trunk on met1 after the ECO, 1.5% after the first route).
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -47,7 +59,10 @@ proc unbuffered_ports {} {
     return $ports
 }
 set before [unbuffered_ports]
-buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+# buffer_ports buffers every port, so a second pass would stack a second buffer
+if {[llength $before]} {
+    buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+}
 # insert_buffer crashes without the new cell's and net's names (r17)
 set count 0
 foreach port [unbuffered_ports] {
@@ -55,18 +70,18 @@ foreach port [unbuffered_ports] {
     set cell [expr {[$bterm getIoType] eq "OUTPUT" ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__buf_4"}]
     insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] \
         -buffer_name port_buffer_$count -net_name port_buffer_net_$count
-    puts "eco: $cell inserted at $port"
+    puts "$tag: $cell inserted at $port"
     incr count
 }
 set after [unbuffered_ports]
-puts "eco: ports meeting logic directly: [llength $before] before, [llength $after] after"
+puts "$tag: ports meeting logic directly: [llength $before] before, [llength $after] after"
 if {[llength $after]} { fail "ports still meet logic directly: $after" }
 
 # Sign-off reads the same maximum-RC extraction at ss, so the margins are small.
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
-report_timing_summary "eco after repair, before routing" $report_dir/eco_timing.rpt
+report_timing_summary "$tag after repair, before routing" $report_dir/${tag}_timing.rpt
 
 # Only new and resized cells may move in legalisation.
 set changed {}
@@ -83,7 +98,7 @@ foreach inst [$block getInsts] {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
-puts "eco: [llength $changed] cells added or resized"
+puts "$tag: [llength $changed] cells added or resized"
 
 # The nets of changed cells and of their neighbours lose their wires. A neighbour
 # keeps its old pin access otherwise, which the router then rejects (DRT-1231).
@@ -122,11 +137,21 @@ foreach inst [$block getInsts] {
     }
     if {$hit} { lappend touched $inst }
 }
+# A trunk net (double-width rule) keeps its wire unless one of its own cells
+# changed: in r22 every trunk net lost its wire here, and the reroute left 65
+# of them open (flow/net_opens.tcl). A trunk pin that the router then cannot
+# reach still loses its wire in route_retry.
+foreach inst $changed { set is_changed([$inst getName]) 1 }
 set rerouted 0
+set kept_trunk 0
 foreach inst $touched {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getNonDefaultRule] ne "NULL" && ![info exists is_changed([$inst getName])]} {
+            incr kept_trunk
+            continue
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -134,18 +159,21 @@ foreach inst $touched {
         }
     }
 }
-puts "eco: wires of $rerouted nets removed around [llength $touched] cells"
+puts "$tag: wires of $rerouted nets removed around [llength $touched] cells; $kept_trunk trunk pins kept their nets' wires"
 global_route -end_incremental -allow_congestion
 
-# detailed routing, past pins without an access point (flow/route_retry.tcl)
-source flow/route_retry.tcl
+# detailed routing, past pins without an access point, then again for nets
+# left open (flow/route_retry.tcl)
 set iterations [expr {[info exists ::env(ECO_ITERATIONS)] ? $::env(ECO_ITERATIONS) : 64}]
-set message [route_retry $report_dir/eco_drc.rpt $iterations eco]
+set message [route_retry $report_dir/${tag}_drc.rpt $iterations $tag]
 if {$message ne ""} { fail "detailed_route: $message" }
 
 # The routed database is written before any check: r17 lost a clean route to
 # the antenna round's error and r18 to check_placement, after 2 h 45 min each.
-write_db $result_dir/8_2_eco.odb
+write_db $result_dir/$eco_out.odb
+set message [route_open_nets $report_dir/${tag}_drc.rpt $iterations $tag]
+write_db $result_dir/$eco_out.odb
+if {$message ne ""} { fail $message }
 
 # The tie-cell padding serves legalisation only. Global routing's antenna
 # repair placed diodes beside three SRAM tie cells (r18), which the padding
@@ -153,10 +181,10 @@ write_db $result_dir/8_2_eco.odb
 # their neighbours.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_macros
-if {[catch { check_placement -verbose -report_file_name $report_dir/eco_check.rpt } message]} {
+if {[catch { check_placement -verbose -report_file_name $report_dir/${tag}_check.rpt } message]} {
     fail "check_placement: $message"
 }
-check_antennas -report_file $report_dir/eco_antenna_before.rpt
+check_antennas -report_file $report_dir/${tag}_antenna_before.rpt
 
 # The antenna repair after routing is a stage of its own (flow/eco_antenna.tcl),
 # so that a change to it does not route the repair again.

@@ -4,7 +4,7 @@
 source flow/settings.tcl
 source flow/route_retry.tcl
 
-read_db $result_dir/8_2_eco.odb
+read_db $result_dir/8_2_eco2.odb
 set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 set_thread_count $threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -44,6 +44,8 @@ for {set round 1} {$round <= 3} {incr round} {
         repair_antennas -ratio_margin 10 -allow_congestion
         foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
         set routed [route_retry $report_dir/eco_antenna_drc.rpt $iterations eco_antenna]
+        if {$routed ne ""} { error $routed }
+        set routed [route_open_nets $report_dir/eco_antenna_drc.rpt $iterations eco_antenna]
         if {$routed ne ""} { error $routed }
     } message]} {
         puts "eco_antenna: ROUND FAILED in round $round, the database of the round before stands: $message"

@@ -40,7 +40,7 @@ ROUTE_ITERATIONS ?= 64
 ECO_ITERATIONS ?= 64
 AFTER_PLACE_TCL = $(STAGE_TCL) flow/timing.tcl $(SDC_FILES) $(GRADE_VIEWS)
 
-.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco-antenna finish gds flow check-floorplan handoff clock-report
+.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco-antenna finish gds flow check-floorplan handoff clock-report
 
 grade:
 	@$(RUN_STAGE) grade build/grade/grade.sdc scripts/grade_settings.py $(KIT_VIEWS) -- \
@@ -123,12 +123,23 @@ route-extract: route
 eco: route-extract
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco $(FLOW_RESULTS)/8_2_eco.odb \
-	    $(FLOW_RESULTS)/8_route.odb $(FLOW_RESULTS)/8_route.spef flow/eco.tcl flow/route_retry.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    $(FLOW_RESULTS)/8_route.odb $(FLOW_RESULTS)/8_route.spef flow/eco.tcl flow/route_retry.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
 	    bash -c 'set -e; \
 	        openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl; \
 	        EXTRACT_STAGE=8_2_eco $(OPENROAD_RUN) flow/extract.tcl; \
 	        $(OPENROAD_RUN) flow/eco_report.tcl'
 	@grep -sh "^eco" $(FLOW_BUILD)/reports/eco_timing.rpt | tail -2 || true
+
+# The second ECO pass repairs on the first pass's own extraction (flow/eco.tcl).
+eco2: eco
+	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
+	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco2 $(FLOW_RESULTS)/8_2_eco2.odb \
+	    $(FLOW_RESULTS)/8_2_eco.odb $(FLOW_RESULTS)/8_2_eco.spef flow/eco.tcl flow/route_retry.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    bash -c 'set -e; export ECO_IN=8_2_eco ECO_OUT=8_2_eco2 ECO_TAG=eco2; \
+	        openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl; \
+	        EXTRACT_STAGE=8_2_eco2 $(OPENROAD_RUN) flow/extract.tcl; \
+	        $(OPENROAD_RUN) flow/eco_report.tcl'
+	@grep -sh "^eco2" $(FLOW_BUILD)/reports/eco2_timing.rpt | tail -2 || true
 
 # The ECO stage repairs on the routed database. Its detailed routing keeps the
 # routed nets' wires and routes only what changed and what is left in
@@ -137,10 +148,10 @@ eco: route-extract
 # from global routing (runs/r17_eco_pass.rst).
 # Antenna repair after routing, as a stage of its own, so that a change to it
 # keeps the ECO's routing.
-eco-antenna: eco
+eco-antenna: eco2
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco_antenna $(FLOW_RESULTS)/8_3_antenna.odb \
-	    $(FLOW_RESULTS)/8_2_eco.odb flow/eco_antenna.tcl flow/route_retry.tcl flow/settings.tcl -- \
+	    $(FLOW_RESULTS)/8_2_eco2.odb flow/eco_antenna.tcl flow/route_retry.tcl flow/net_opens.tcl flow/settings.tcl -- \
 	    openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_antenna.tcl
 	@grep -sh "^eco_antenna" $(FLOW_BUILD)/logs/eco_antenna.log || true
 

@@ -31,3 +31,33 @@ proc route_retry {drc_report iterations tag} {
         }
     }
 }
+
+# Nets that the routed database holds in pieces (flow/net_opens.tcl) lose their
+# wires and are routed again, at most twice. Returns an empty string when no
+# net is open, else a message that names them.
+source flow/net_opens.tcl
+proc route_open_nets {drc_report iterations tag} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        set nets {}
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} { lappend nets $net }
+        }
+        set open [open_nets $nets]
+        puts "$tag: [llength $open] nets open after routing (check [expr {$attempt}])"
+        if {![llength $open]} { return "" }
+        foreach item [lrange $open 0 9] {
+            lassign $item name groups
+            puts "$tag: open: $name in [llength $groups] pieces: [join [lmap group $groups {join $group ,}] { | }]"
+        }
+        if {$attempt == 3} {
+            return "[llength $open] nets still open after two reroutes: [lmap item [lrange $open 0 9] {lindex $item 0}]"
+        }
+        foreach item $open {
+            set net [$block findNet [lindex $item 0]]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        set message [route_retry $drc_report $iterations $tag]
+        if {$message ne ""} { return "detailed_route after removing open nets' wires: $message" }
+    }
+}
