@@ -4,7 +4,8 @@
 source flow/settings.tcl
 source flow/route_retry.tcl
 
-read_db $result_dir/8_2_eco2.odb
+# the last ECO pass's database (ECO_LAST, from flow/flow.mk)
+read_db $result_dir/$::env(ECO_LAST).odb
 set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 set_thread_count $threads
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -148,10 +148,14 @@ eco2: eco
 # from global routing (runs/r17_eco_pass.rst).
 # Antenna repair after routing, as a stage of its own, so that a change to it
 # keeps the ECO's routing.
-eco-antenna: eco2
-	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
-	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco_antenna $(FLOW_RESULTS)/8_3_antenna.odb \
-	    $(FLOW_RESULTS)/8_2_eco2.odb flow/eco_antenna.tcl flow/route_retry.tcl flow/net_opens.tcl flow/settings.tcl -- \
+# ECO_PASSES = 1 leaves out the second pass (the antenna stage then reads the
+# first pass's database).
+ECO_PASSES ?= 2
+ECO_LAST = $(if $(filter 1,$(ECO_PASSES)),8_2_eco,8_2_eco2)
+eco-antenna: $(if $(filter 1,$(ECO_PASSES)),eco,eco2)
+	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_LAST=$(ECO_LAST) \
+	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS) input=$(ECO_LAST)" $(RUN_STAGE) eco_antenna $(FLOW_RESULTS)/8_3_antenna.odb \
+	    $(FLOW_RESULTS)/$(ECO_LAST).odb flow/eco_antenna.tcl flow/route_retry.tcl flow/net_opens.tcl flow/settings.tcl -- \
 	    openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_antenna.tcl
 	@grep -sh "^eco_antenna" $(FLOW_BUILD)/logs/eco_antenna.log || true
 

@@ -27,11 +27,15 @@ proc net_opens_via_rects {shape} {
     return $rects
 }
 
-# The groups of pins (inst/pin names) that the net's wire joins. An unrouted
-# net with pins gives one group per pin.
-proc net_pin_groups {net} {
+# The net's objects for the check: each a list of rectangles {layer x0 y0 x1
+# y1}, with the pin's name for a pin ("" for wire and via shapes) and the via's
+# centre for a via. Also the start of every path that holds no shape: a
+# zero-length path on met3 or met4 is what the lost trunk runs left behind.
+proc net_objects {net} {
     set objects {}
     set names {}
+    set centres {}
+    set empty_paths {}
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         set it [odb::dbWirePathItr]
@@ -39,15 +43,24 @@ proc net_pin_groups {net} {
         set path [odb::dbWirePath]
         set path_shape [odb::dbWirePathShape]
         while {[$it getNextPath $path]} {
+            set count 0
             while {[$it getNextShape $path_shape]} {
+                incr count
                 set shape [$path_shape cget -shape]
                 if {[$shape isVia]} {
                     lappend objects [net_opens_via_rects $shape]
+                    set point [$path_shape cget -point]
+                    lappend centres [list [$point x] [$point y]]
                 } else {
                     lappend objects [list [list [[$shape getTechLayer] getName] \
                         [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+                    lappend centres {}
                 }
                 lappend names ""
+            }
+            if {$count == 0} {
+                set point [$path cget -point]
+                lappend empty_paths [list [[$path cget -layer] getName] [$point x] [$point y]]
             }
         }
     }
@@ -61,6 +74,7 @@ proc net_pin_groups {net} {
         if {![llength $rects]} { error "net_opens: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape" }
         lappend objects $rects
         lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lappend centres {}
     }
     foreach bterm [$net getBTerms] {
         set rects {}
@@ -71,8 +85,14 @@ proc net_pin_groups {net} {
         }
         lappend objects $rects
         lappend names "port [$bterm getName]"
+        lappend centres {}
     }
-    # union-find over objects; rectangles of one layer compared after a sort on x
+    return [list $objects $names $centres $empty_paths]
+}
+
+# The root of each object's piece: objects are joined where rectangles of one
+# layer overlap (union-find, rectangles compared after a sort on x).
+proc net_object_roots {objects} {
     set count [llength $objects]
     for {set i 0} {$i < $count} {incr i} { set parent($i) $i }
     set by_layer [dict create]
@@ -100,14 +120,103 @@ proc net_pin_groups {net} {
             set active $still
         }
     }
-    set groups [dict create]
+    set roots {}
     for {set i 0} {$i < $count} {incr i} {
-        set name [lindex $names $i]
-        if {$name eq ""} continue
         set a $i; while {$parent($a) != $a} { set a $parent($a) }
-        dict lappend groups $a $name
+        lappend roots $a
+    }
+    return $roots
+}
+
+# The groups of pins (inst/pin names) that the net's wire joins. An unrouted
+# net with pins gives one group per pin.
+proc net_pin_groups {net} {
+    lassign [net_objects $net] objects names
+    set roots [net_object_roots $objects]
+    set groups [dict create]
+    foreach name $names root $roots {
+        if {$name eq ""} continue
+        dict lappend groups $root $name
     }
     return [dict values $groups]
+}
+
+# Trunk runs that the detailed router wrote as zero-length paths are written
+# again. r22's and r23's ECO databases held every open trunk net so: a
+# double-width met3 or met4 run that starts at a via was left as an empty path
+# at that via, and the piece beyond it begins on the same track (r23's first
+# pass: 87 open nets, each with such paths). From each empty path the run goes
+# along the layer's direction to the nearest shape of another piece of the net
+# that lies on that track (a via's centre where the shape is a via), at the
+# net's rule. Returns the number of runs written; the caller checks the nets
+# again, and the sign-off's DRC and LVS judge the result.
+proc rejoin_trunk_runs {nets tag} {
+    set tech [ord::get_db_tech]
+    set written 0
+    foreach net $nets {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
+        lassign [net_objects $net] objects names centres empty_paths
+        if {![llength $empty_paths]} continue
+        set roots [net_object_roots $objects]
+        set pin_roots {}
+        foreach name $names root $roots {
+            if {$name ne "" && $root ni $pin_roots} { lappend pin_roots $root }
+        }
+        if {[llength $pin_roots] < 2} continue
+        set runs {}
+        foreach empty $empty_paths {
+            lassign $empty layer_name x y
+            set layer [$tech findLayer $layer_name]
+            set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+            set own ""
+            foreach rects $objects root $roots {
+                foreach rect $rects {
+                    lassign $rect l x0 y0 x1 y1
+                    if {$l eq $layer_name && $x0 <= $x && $x <= $x1 && $y0 <= $y && $y <= $y1} { set own $root }
+                }
+            }
+            if {$own eq ""} continue
+            set best ""
+            foreach rects $objects root $roots centre $centres {
+                if {$root == $own} continue
+                foreach rect $rects {
+                    lassign $rect l x0 y0 x1 y1
+                    if {$l ne $layer_name} continue
+                    if {$horizontal} {
+                        if {$y < $y0 || $y > $y1} continue
+                        if {$x0 > $x} { set distance [expr {$x0 - $x}]; set end [list $x0 $y] } \
+                        elseif {$x1 < $x} { set distance [expr {$x - $x1}]; set end [list $x1 $y] } \
+                        else continue
+                        if {[llength $centre] && [lindex $centre 1] == $y} { set end $centre }
+                    } else {
+                        if {$x < $x0 || $x > $x1} continue
+                        if {$y0 > $y} { set distance [expr {$y0 - $y}]; set end [list $x $y0] } \
+                        elseif {$y1 < $y} { set distance [expr {$y - $y1}]; set end [list $x $y1] } \
+                        else continue
+                        if {[llength $centre] && [lindex $centre 0] == $x} { set end $centre }
+                    }
+                    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance {*}$end] }
+                }
+            }
+            if {$best eq ""} continue
+            lappend runs [list $layer_name $x $y [lindex $best 1] [lindex $best 2]]
+        }
+        if {![llength $runs]} continue
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        foreach run $runs {
+            lassign $run layer_name x y end_x end_y
+            set layer [$tech findLayer $layer_name]
+            $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+            $encoder addPoint $x $y
+            $encoder addPoint $end_x $end_y
+            puts "$tag: trunk run rewritten: [$net getName] $layer_name ($x, $y) to ($end_x, $end_y)"
+            incr written
+        }
+        $encoder end
+    }
+    return $written
 }
 
 # Nets of the list that are in pieces, each as {net_name groups}

@@ -32,9 +32,10 @@ proc route_retry {drc_report iterations tag} {
     }
 }
 
-# Nets that the routed database holds in pieces (flow/net_opens.tcl) lose their
-# wires and are routed again, at most twice. Returns an empty string when no
-# net is open, else a message that names them.
+# Nets that the routed database holds in pieces (flow/net_opens.tcl): trunk
+# runs that the router wrote as zero-length paths are written again first; a
+# net still open then loses its wire and is routed again, at most twice.
+# Returns an empty string when no net is open, else a message that names them.
 source flow/net_opens.tcl
 proc route_open_nets {drc_report iterations tag} {
     set block [ord::get_db_block]
@@ -44,7 +45,12 @@ proc route_open_nets {drc_report iterations tag} {
             if {![$net isSpecial]} { lappend nets $net }
         }
         set open [open_nets $nets]
-        puts "$tag: [llength $open] nets open after routing (check [expr {$attempt}])"
+        puts "$tag: [llength $open] nets open after routing (check $attempt)"
+        if {![llength $open]} { return "" }
+        set open_objects [lmap item $open {$block findNet [lindex $item 0]}]
+        set written [rejoin_trunk_runs $open_objects $tag]
+        set open [open_nets $open_objects]
+        puts "$tag: $written trunk runs written again, [llength $open] nets still open"
         if {![llength $open]} { return "" }
         foreach item [lrange $open 0 9] {
             lassign $item name groups
