@@ -141,21 +141,87 @@ proc net_pin_groups {net} {
     return [dict values $groups]
 }
 
+# Shapes of all nets on the given layers, by 20 um bin: {x0 y0 x1 y1 net_name}
+proc net_opens_shape_bins {layer_names} {
+    set bins [dict create]
+    set bin 20000
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set name [$net getName]
+        set it [odb::dbWirePathItr]
+        $it begin $wire
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        while {[$it getNextPath $path]} {
+            while {[$it getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set rects [net_opens_via_rects $shape]
+                } else {
+                    set rects [list [list [[$shape getTechLayer] getName] \
+                        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+                }
+                foreach rect $rects {
+                    lassign $rect layer x0 y0 x1 y1
+                    if {$layer ni $layer_names} continue
+                    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+                        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                            dict lappend bins "$layer,$bx,$by" [list $x0 $y0 $x1 $y1 $name]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $bins
+}
+
+# Whether a rectangle on the layer comes within the spacing of another net's shape
+proc net_opens_conflicts {bins layer x0 y0 x1 y1 net_name spacing} {
+    set bin 20000
+    for {set bx [expr {($x0 - $spacing) / $bin}]} {$bx <= ($x1 + $spacing) / $bin} {incr bx} {
+        for {set by [expr {($y0 - $spacing) / $bin}]} {$by <= ($y1 + $spacing) / $bin} {incr by} {
+            if {![dict exists $bins "$layer,$bx,$by"]} continue
+            foreach other [dict get $bins "$layer,$bx,$by"] {
+                lassign $other ox0 oy0 ox1 oy1 name
+                if {$name eq $net_name} continue
+                if {$ox0 < $x1 + $spacing && $x0 - $spacing < $ox1 && $oy0 < $y1 + $spacing && $y0 - $spacing < $oy1} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
 # Trunk runs that the detailed router wrote as zero-length paths are written
-# again. r22's and r23's ECO databases held every open trunk net so: a
+# again. The ECO databases of r22 and r23 held every open trunk net so: a
 # double-width met3 or met4 run that starts at a via was left as an empty path
 # at that via, and the piece beyond it begins on the same track (r23's first
-# pass: 87 open nets, each with such paths). From each empty path the run goes
-# along the layer's direction to the nearest shape of another piece of the net
-# that lies on that track (a via's centre where the shape is a via), at the
-# net's rule. Returns the number of runs written; the caller checks the nets
-# again, and the sign-off's DRC and LVS judge the result.
+# pass: 87 open nets, the root's among them, each with such paths). The
+# router's own count of violations had reached 0 before it wrote them, and its
+# check of the written database (drt::check_drc_cmd) finds minimum-area and cut
+# spacing markers at those stubs; the rewritten runs clear them.
+# From each empty path the run goes along the layer's direction to the nearest
+# via of another piece of the net whose centre lies on that track, or else to
+# the nearest shape of another piece that the track meets; a run that would
+# come within the layer's minimum spacing of another net is not written. The
+# runs take the net's rule. Returns the number of runs written; the caller
+# checks the nets again, and sign-off's DRC and LVS judge the result.
 proc rejoin_trunk_runs {nets tag} {
     set tech [ord::get_db_tech]
-    set written 0
+    set candidates {}
     foreach net $nets {
         set rule [$net getNonDefaultRule]
         if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
+        lappend candidates $net
+    }
+    if {![llength $candidates]} { return 0 }
+    set bins [net_opens_shape_bins {met3 met4}]
+    set written 0
+    foreach net $candidates {
+        set rule [$net getNonDefaultRule]
         lassign [net_objects $net] objects names centres empty_paths
         if {![llength $empty_paths]} continue
         set roots [net_object_roots $objects]
@@ -164,11 +230,15 @@ proc rejoin_trunk_runs {nets tag} {
             if {$name ne "" && $root ni $pin_roots} { lappend pin_roots $root }
         }
         if {[llength $pin_roots] < 2} continue
+        # pieces that a written run has joined count as one (alias of a root)
+        set alias [dict create]
         set runs {}
         foreach empty $empty_paths {
             lassign $empty layer_name x y
             set layer [$tech findLayer $layer_name]
             set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+            set half [expr {[[$rule getLayerRule $layer] getWidth] / 2}]
+            set spacing [$layer getSpacing]
             set own ""
             foreach rects $objects root $roots {
                 foreach rect $rects {
@@ -177,30 +247,41 @@ proc rejoin_trunk_runs {nets tag} {
                 }
             }
             if {$own eq ""} continue
-            set best ""
+            while {[dict exists $alias $own]} { set own [dict get $alias $own] }
+            # {rank distance end_x end_y root}: a via centre on the track ranks first
+            set options {}
             foreach rects $objects root $roots centre $centres {
+                while {[dict exists $alias $root]} { set root [dict get $alias $root] }
                 if {$root == $own} continue
                 foreach rect $rects {
                     lassign $rect l x0 y0 x1 y1
                     if {$l ne $layer_name} continue
                     if {$horizontal} {
                         if {$y < $y0 || $y > $y1} continue
-                        if {$x0 > $x} { set distance [expr {$x0 - $x}]; set end [list $x0 $y] } \
-                        elseif {$x1 < $x} { set distance [expr {$x - $x1}]; set end [list $x1 $y] } \
-                        else continue
-                        if {[llength $centre] && [lindex $centre 1] == $y} { set end $centre }
+                        if {$x0 > $x} { set end [list $x0 $y] } elseif {$x1 < $x} { set end [list $x1 $y] } else continue
+                        set rank 1
+                        if {[llength $centre] && [lindex $centre 1] == $y} { set end $centre; set rank 0 }
                     } else {
                         if {$x < $x0 || $x > $x1} continue
-                        if {$y0 > $y} { set distance [expr {$y0 - $y}]; set end [list $x $y0] } \
-                        elseif {$y1 < $y} { set distance [expr {$y - $y1}]; set end [list $x $y1] } \
-                        else continue
-                        if {[llength $centre] && [lindex $centre 0] == $x} { set end $centre }
+                        if {$y0 > $y} { set end [list $x $y0] } elseif {$y1 < $y} { set end [list $x $y1] } else continue
+                        set rank 1
+                        if {[llength $centre] && [lindex $centre 0] == $x} { set end $centre; set rank 0 }
                     }
-                    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance {*}$end] }
+                    set distance [expr {abs([lindex $end 0] - $x) + abs([lindex $end 1] - $y)}]
+                    lappend options [list $rank $distance {*}$end $root]
                 }
             }
-            if {$best eq ""} continue
-            lappend runs [list $layer_name $x $y [lindex $best 1] [lindex $best 2]]
+            foreach option [lsort -integer -index 1 [lsort -integer -index 0 $options]] {
+                lassign $option rank distance end_x end_y root
+                set rx0 [expr {min($x, $end_x) - $half}]
+                set ry0 [expr {min($y, $end_y) - $half}]
+                set rx1 [expr {max($x, $end_x) + $half}]
+                set ry1 [expr {max($y, $end_y) + $half}]
+                if {[net_opens_conflicts $bins $layer_name $rx0 $ry0 $rx1 $ry1 [$net getName] $spacing]} continue
+                lappend runs [list $layer_name $x $y $end_x $end_y]
+                dict set alias $root $own
+                break
+            }
         }
         if {![llength $runs]} continue
         set encoder [odb::dbWireEncoder]
