@@ -19,26 +19,11 @@ set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 
 set_thread_count $threads
 read_spef $result_dir/$eco_in.spef
 report_timing_summary "$tag before repair" $report_dir/${tag}_timing.rpt
-# The global router's layers, as at global routing: without them the
-# incremental routes took the trunk onto met1 and met2 (r22: 12.8% of the
-# trunk on met1 after the ECO, 1.5% after the first route).
+# The global router's layers, as at global routing. (r22's ECO ran without
+# them and left 12.8% of the trunk on met1, against 1.5% after the first
+# route; r23's, with them, left the same 12.8%: the detailed router, which
+# reroutes trunk nets that lost no wire too, puts them there.)
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The second pass routes the trunk without its rule and gives it back before
-# the database is written, as the antenna stage does (flow/eco_antenna.tcl):
-# the first pass's double-width wires, read back, give the router's check
-# thousands of spacing markers within single trunk nets.
-set trunk_rule_off [expr {[info exists ::env(ECO_TRUNK_RULE)] && $::env(ECO_TRUNK_RULE) eq "off"}]
-set trunk_rules {}
-if {$trunk_rule_off} {
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            lappend trunk_rules $net [$net getNonDefaultRule]
-            $net setNonDefaultRule NULL
-        }
-    }
-    puts "$tag: [expr {[llength $trunk_rules] / 2}] trunk nets routed without their rule"
-}
-
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
@@ -185,7 +170,6 @@ if {$message ne ""} { fail "detailed_route: $message" }
 
 # The routed database is written before any check: r17 lost a clean route to
 # the antenna round's error and r18 to check_placement, after 2 h 45 min each.
-foreach {net rule} $trunk_rules { $net setNonDefaultRule $rule }
 write_db $result_dir/$eco_out.odb
 set message [route_open_nets $report_dir/${tag}_drc.rpt $iterations $tag]
 write_db $result_dir/$eco_out.odb

@@ -39,23 +39,20 @@ for {set round 1} {$round <= 3} {incr round} {
     set violators [check_antennas]
     puts "eco_antenna: round $round, $violators nets over the rule"
     if {$violators == 0} break
-    # The trunk stays routed without its rule in the round's global and
-    # detailed routing, and gets it back before the database is written. Read
-    # back from a database, the double-width wires that the router wrote give
-    # its own check some 2,500 met3 spacing markers within single trunk nets
-    # (r22's round: 3,142 met3 spacing markers in its first pass), which it
-    # then reroutes, and the reroute of a net under the rule is what loses
-    # runs (flow/net_opens.tcl). Without the rule, a trunk wire that the round
-    # reroutes comes out at single width, which the trunk report shows.
+    # The trunk is routed globally without its rule and gets it back for
+    # detailed routing. r23 kept the rule off through detailed routing too:
+    # the router then read the trunk's double-width wires as plain nets' and
+    # stopped in its connectivity check on 14 trunk nets in its third pass
+    # (DRT-0206), so the rule is back for detailed routing.
     foreach net $trunk_nets { $net setNonDefaultRule NULL }
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     if {[catch {
         repair_antennas -ratio_margin 10 -allow_congestion
+        foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
         set routed [route_retry $report_dir/eco_antenna_drc.rpt $iterations eco_antenna]
         if {$routed ne ""} { error $routed }
         set routed [route_open_nets $report_dir/eco_antenna_drc.rpt $iterations eco_antenna]
         if {$routed ne ""} { error $routed }
-        foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
     } message]} {
         foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
         puts "eco_antenna: ROUND FAILED in round $round, the database of the round before stands: $message"

@@ -135,7 +135,7 @@ eco2: eco
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco2 $(FLOW_RESULTS)/8_2_eco2.odb \
 	    $(FLOW_RESULTS)/8_2_eco.odb $(FLOW_RESULTS)/8_2_eco.spef flow/eco.tcl flow/route_retry.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
-	    bash -c 'set -e; export ECO_IN=8_2_eco ECO_OUT=8_2_eco2 ECO_TAG=eco2 ECO_TRUNK_RULE=off; \
+	    bash -c 'set -e; export ECO_IN=8_2_eco ECO_OUT=8_2_eco2 ECO_TAG=eco2; \
 	        openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl; \
 	        EXTRACT_STAGE=8_2_eco2 $(OPENROAD_RUN) flow/extract.tcl; \
 	        $(OPENROAD_RUN) flow/eco_report.tcl'
