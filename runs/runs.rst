@@ -75,6 +75,9 @@ r22  pivot: 2 passes (0, 1)      det. route 1   -       -         -        -    
 r22  ECO, before repair          ECO (max RC)   -0.037  -0.04     +0.062   -         -       847,947
 r22  ECO repair, before route    ECO (max RC)   +0.071  0         +0.115   -         -       847,947
 r22  ECO route, 20 passes        ECO (max RC)   -0.042  -0.04     -0.238   -         0       847,947
+r23  ECO route, 20 passes        ECO (max RC)   -       -         -        -         0       847,947
+r23  lost trunk runs rewritten   ECO (max RC)   -0.328  -0.75     +0.102   -         0       847,947
+r23  side sign-off, final db     sign-off       -0.333  -0.76     -0.0003  -         0       847,947
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -131,3 +134,8 @@ kept); "h" marks the overflow of the headroom route (``make grt-headroom``)
 in place of the flow's. blk's routing was stopped after its two bounded passes
 for the pivot row, which is blk with the pivot clamp flag's two registers
 placed along their route (commit ``cd866b5``).
+
+r23 (``runs/r23_trunk_opens.rst``) runs one ECO pass from r22's first route;
+the router wrote 87 trunk nets open, the stage writes their lost runs again.
+Its sign-off row is a side run on the final database (no antenna repair), not
+recorded: hold -0.0003 ns is at ff; ss and tt hold pass.

@@ -8,7 +8,7 @@ at ss, 1.60 V, 100 C with an aging derate. The design, its arithmetic and its
 floorplan are in `doc/specification.rst`; ports and registers are in
 `doc/interface.rst`.
 
-![Layout of r22 (HEAD), routed to 0 router violations](runs/r22_layout.png)
+![Layout of r23 (HEAD's design), routed to 0 router violations with every net whole](runs/r23_layout.png)
 
 ## Status
 
@@ -69,8 +69,25 @@ double-width clock trunk nets (r21: 76), which the parasitics check finds open
 in the routed database too; their cause is not traced, and the antenna round
 stopped on the same nets. Its slack check misses setup by 0.046 ns on one
 endpoint at ss (tt and ff pass) and hold by 0.238 ns at ss on scan shift paths
-in lane 0, with 482 pins over the slew limit at ss. The open items are in
-`signoff/pending`. `LANES` is 4.
+in lane 0, with 482 pins over the slew limit at ss.
+
+r23 (`runs/r23_trunk_opens.rst`) traced those opens. The detailed router, in
+the ECO stage's passes, writes double-width trunk runs on met3 and met4 as
+empty paths: its first route had no open net, and r23's ECO database had 87
+open trunk nets, the root net among them, each with such paths, although the
+router's own count had reached 0. The ECO stage now checks every net for opens
+from the database's geometry (`flow/net_opens.tcl`), writes the lost runs
+again (159 runs, each from the empty path along its track to the next piece
+of the net, none within spacing of another net) and fails if a net stays
+open. With the tree whole, a side sign-off run on r23's final database (not
+recorded) passes routing, LVS (no short, no open) and parasitics for the
+first time since r07, and hold at ss and tt; setup misses by 0.333 ns at ss on
+four endpoints and hold by 0.0003 ns at ff on one, with 485 pins over the slew
+limit at ss, since no repair ran after the ECO's reroute (the second ECO pass,
+`make eco2`, is new and not yet run). The antenna round still stops: the
+router breaks trunk nets in its own passes and then stops in its connectivity
+check, with the trunk rule and without it, so 410 antenna nets stand. The
+open items are in `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
 After it, an RTL change needs a reason from a report, a review or a failing test,
@@ -112,10 +129,10 @@ sign-off ceiling is 250,000 cells.
 | global route with met3 and met4 held to 0.15 and 0.10 (`make grt-headroom`) | 0 | 280 edges with the hub blockage, open (r21: 854; routability-driven placement: 1,157) | r22 trial blk |
 | setup / hold on global-route parasitics, ss | 0 | +0.055 ns / +0.127 ns after the repair at global routing and the trunk's reroute (r20: +0.082 / +0.090 ns; r16: -0.316 / +0.016 ns) | r22, HEAD's flow |
 | clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | ss: skew 1.079 ns, insertion 2.985 to 4.064 ns, open; tt: skew 0.619 ns, insertion 1.619 to 2.238 ns | `scripts/clock_latency.tcl` on the hand-off SPEF (r16) |
-| detailed route on met1 to met4 | clean | 0 violations after 2 bounded passes and 20 in the ECO stage (83 min on 14 threads; r21: 33 passes, 3 h 21 min, with detours of up to 5.1 mm) | r22, HEAD (r16: 5,325 after 5 bounded passes) |
-| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | -0.042 / -0.238 ns, open (+0.071 / +0.115 ns before rerouting); 460 pins over slew or capacitance, worst slew 3.47 ns (r21: -3.580 / -0.393 ns, 745 pins) | r22 ECO stage report |
-| antennas | clean | 418 nets after the ECO's routing, open: the antenna stage's round stopped in the router's connectivity check, with pins of double-width trunk nets unreached (DRT-0206), and the stage kept the ECO database (r21: 445 nets, round stopped with DRT-0352; r16: 345 nets by sign-off) | r22 antenna stage |
-| clock trunk on met3 and met4 at double width | all of it | 124 nets, 92.9 mm: 77.9% on met3 and met4, 22.1% on met1 and met2 (845 segments over 5 um), open (r21: 29.5%; r16: 7.6% on 104 nets) | `runs/r22_clock_trunk.rpt` (ECO database) |
+| detailed route on met1 to met4 | clean | 0 violations after 2 bounded passes and 20 in the ECO stage (1 h 28 min on 14 threads); 87 trunk nets written open by the router, made whole by the stage's rewrite of 159 runs; routing check PASS in a side sign-off run | r23, HEAD's design (r22: 65 trunk nets open; r16: 5,325 violations after 5 bounded passes) |
+| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | -0.328 / +0.102 ns, open (+0.071 / +0.115 ns before rerouting); 484 lines over slew or capacitance, worst slew 3.47 ns; no second pass yet (r22, with 65 trunk nets open: -0.042 / -0.238 ns) | r23 ECO stage report |
+| antennas | clean | 410 nets after the ECO's routing, open: the antenna round stops in the router's connectivity check on trunk nets that the router breaks in its own passes, with the trunk rule and without it (DRT-0206), and the stage keeps the ECO database (r22: 418; r16: 345 by sign-off) | r23 antenna stage and side sign-off |
+| clock trunk on met3 and met4 at double width | all of it | 124 nets, 100.2 mm: 78.4% on met3 and met4, 12.8% on met1 and 8.8% on met2 (923 segments over 5 um), open (r22: 22.1%; r16: 7.6% on 104 nets) | `runs/r23_clock_trunk.rpt` (ECO database) |
 | scan shift through all 8 chains, routed netlist | pass | SCAN PASS | `make scan-check` (r16) |
 | scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r16 netlist: CAPTURE PASS (0 mismatches, 128 masked, 3,257 flops changed by the capture) in 476 s, mutant CAPTURE FAIL (11 mismatches) in 506 s, with the logic held at X during shift; before that both stopped at the 900 s limit | `make scan-capture` at commit `13931b0` (r16) |
 | scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 2,005 flops (16,040), 1 lockup latch | stitch stage and floorplan and scan check (r16) |
@@ -180,9 +197,10 @@ clone.
 | target | what it does |
 |---|---|
 | `make signoff` | the level from a clean checkout to GDS and the hand-off views, then `signoff run` into `build/signoff-full` and the project's own checks (clock reports, floorplan and scan check, scan shift, scan capture, four-state reset check); each runs even when one before it fails |
-| `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco-antenna finish gds` |
-| `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, the routed database written as soon as the router returns; then extraction and its report. In the chain to GDS since r17 |
-| `make eco-antenna` | antenna repair on the ECO's routed database: up to three rounds of diodes and incremental detailed routing, the database written after each (`8_3_antenna.odb`); a stage of its own since r21 |
+| `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco-antenna finish gds`; `ECO_PASSES=1` leaves out `eco2` |
+| `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, the routed database written as soon as the router returns; then every net checked for opens from the database's geometry (`flow/net_opens.tcl`): trunk runs that the router wrote as zero-length paths are written again, a net still open is routed again, and the stage fails if one stays open (since r23); then extraction and its report. In the chain to GDS since r17 |
+| `make eco2` | the same repair again on the first pass's own extraction (`8_2_eco2.odb`); added in r23 and not yet run |
+| `make eco-antenna` | antenna repair on the last ECO pass's routed database: up to three rounds of diodes and incremental detailed routing, the database written after each (`8_3_antenna.odb`); a stage of its own since r21 |
 | `make handoff` | GDS, abstract LEF with met1 to met4 blocked, Liberty (derated) and SPEF at ss, tt and ff (one session a corner), netlists with and without supply pins, and the SDC of each mode in `build/handoff`; not yet run on a routed database of HEAD |
 | `make clock-report` | insertion delay and skew over every sink at ss and tt, and the trunk's wiring by layer and width |
 | `make scan-check` | scan shift simulation of the gate netlist through all eight chains |
