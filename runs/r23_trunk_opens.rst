@@ -46,7 +46,8 @@ the smallest with ``clkfeed_0_5/A`` and ``ANTENNA_7381/DIODE``, and so on).
 - The ECO's router ended at 0 violations without a connectivity error; read
   back from the database, the antenna round's router found the same nets
   open. The router's own check of a written database
-  (``drt::check_drc_cmd`` over the die, on r23's first ECO pass below) finds
+  (``drt::check_drc_cmd`` over the die, ``scripts/router_drc.tcl``, on r23's
+  first ECO pass below) finds
   180 minimum-area, 104 cut-spacing and 5 cut-short markers at such stubs,
   which its last pass had not reported. So the runs are lost between the
   router's last pass and the database.
