@@ -190,3 +190,9 @@ finish and GDS from the ECO database), from the worktree at ``8bc883d`` with
   tt, 15 at ff; 12 over capacitance at ss, 3 at tt.
 - OPEN clocks: clock-pin slew at tt up to 175.8 ps on 12 of 16,045 pins
   (limit 150 ps); the other 11 items pass.
+- drc: every item passes (4,396 s); it fails only on its pending row
+  ``joint_detector:drc``, which is removed. Density was not checked.
+- FAIL record: cell area, wire length, power (168.6 mW) and excepted
+  endpoints differ from r16's recorded figures, as a side run's do.
+- Verdict: SIGNOFF FAIL, 21 passed; failed routing, drc, lvs (their pending
+  rows only) and record; open antenna, slack, clocks, electrical.

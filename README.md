@@ -81,7 +81,7 @@ again (159 runs, each from the empty path along its track to the next piece
 of the net, none within spacing of another net) and fails if a net stays
 open. With the tree whole, a side sign-off run on r23's final database (not
 recorded) passes routing, LVS (no short, no open) and parasitics for the
-first time since r07, and hold at ss and tt; setup misses by 0.333 ns at ss on
+first time since r07, and DRC too, and hold at ss and tt; setup misses by 0.333 ns at ss on
 four endpoints and hold by 0.0003 ns at ff on one, with 485 pins over the slew
 limit at ss, since no repair ran after the ECO's reroute (the second ECO pass,
 `make eco2`, is new and not yet run). The antenna round still stops: the
@@ -143,8 +143,9 @@ sign-off ceiling is 250,000 cells.
 | clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns core, 0.75 ns cfg | up to 184.7 ps on 613 of 16,045 pins, open; skew at ss 0.429 ns core, 0.384 ns cfg | sign-off (r16) |
 | macros, sdc, exceptions, corners, parasitics, crossings, structure, placement, grid, gate-level simulation (24 runs), equivalence, RTL against the final netlist | pass | PASS | sign-off (r16) |
 | constrained endpoints | none free | PASS: the 97 scan data inputs of r07 are timed | sign-off (r16) |
-| DRC, LVS | clean | DRC 1,443 markers in routed metal; LVS 437 shorts, no open; both from the bounded route, open | sign-off (r16) |
+| DRC, LVS | clean | DRC clean (the kit's deck, density not checked) and LVS clean (no short, no open), in a side sign-off run on r23's final database, not recorded (r22: 65 opens; r16: 1,443 DRC markers and 437 shorts from the bounded route) | side sign-off run (r23) |
 | full sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; drc and constrained (a stale pending row) failed; routing, antenna, lvs, slack, clocks and electrical open | `signoff run` with `--record` (r16) |
+| sign-off verdict, side run on r23's final database (not recorded) | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, drc and lvs fail only on their pending rows, which are now removed; record differs from r16's recorded figures (cell area, wire length, power, excepted endpoints); antenna (410 nets), slack, clocks and electrical open | `signoff run -j 10` on r23 (signoff 1.6d) |
 | power, IR drop | 8 mW a macro; 3% | 164.0 mW (workload, tt); 0.27% on VPWR and VGND | sign-off (r16) |
 
 The `workload` and `schedule` runs hold every throughput slot to the 37,710
