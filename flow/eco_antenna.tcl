@@ -43,7 +43,11 @@ for {set round 1} {$round <= 3} {incr round} {
     # detailed routing. r23 kept the rule off through detailed routing too:
     # the router then read the trunk's double-width wires as plain nets' and
     # stopped in its connectivity check on 14 trunk nets in its third pass
-    # (DRT-0206), so the rule is back for detailed routing.
+    # (DRT-0206), so the rule is back for detailed routing. There the trunk
+    # nets that kept their wires are held (flow/trunk_hold.tcl, in
+    # route_retry): the router broke them in its own passes whether the rule
+    # was on or off. A trunk net that gets a diode loses its wire and is routed
+    # with the rule like any changed net.
     foreach net $trunk_nets { $net setNonDefaultRule NULL }
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     if {[catch {

@@ -123,7 +123,7 @@ route-extract: route
 eco: route-extract
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco $(FLOW_RESULTS)/8_2_eco.odb \
-	    $(FLOW_RESULTS)/8_route.odb $(FLOW_RESULTS)/8_route.spef flow/eco.tcl flow/route_retry.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    $(FLOW_RESULTS)/8_route.odb $(FLOW_RESULTS)/8_route.spef flow/eco.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
 	    bash -c 'set -e; \
 	        openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl; \
 	        EXTRACT_STAGE=8_2_eco $(OPENROAD_RUN) flow/extract.tcl; \
@@ -134,7 +134,7 @@ eco: route-extract
 eco2: eco
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco2 $(FLOW_RESULTS)/8_2_eco2.odb \
-	    $(FLOW_RESULTS)/8_2_eco.odb $(FLOW_RESULTS)/8_2_eco.spef flow/eco.tcl flow/route_retry.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    $(FLOW_RESULTS)/8_2_eco.odb $(FLOW_RESULTS)/8_2_eco.spef flow/eco.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
 	    bash -c 'set -e; export ECO_IN=8_2_eco ECO_OUT=8_2_eco2 ECO_TAG=eco2; \
 	        openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl; \
 	        EXTRACT_STAGE=8_2_eco2 $(OPENROAD_RUN) flow/extract.tcl; \
@@ -155,7 +155,7 @@ ECO_LAST = $(if $(filter 1,$(ECO_PASSES)),8_2_eco,8_2_eco2)
 eco-antenna: $(if $(filter 1,$(ECO_PASSES)),eco,eco2)
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_LAST=$(ECO_LAST) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS) input=$(ECO_LAST)" $(RUN_STAGE) eco_antenna $(FLOW_RESULTS)/8_3_antenna.odb \
-	    $(FLOW_RESULTS)/$(ECO_LAST).odb flow/eco_antenna.tcl flow/route_retry.tcl flow/net_opens.tcl flow/settings.tcl -- \
+	    $(FLOW_RESULTS)/$(ECO_LAST).odb flow/eco_antenna.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/settings.tcl -- \
 	    openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_antenna.tcl
 	@grep -sh "^eco_antenna" $(FLOW_BUILD)/logs/eco_antenna.log || true
 

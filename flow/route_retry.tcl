@@ -2,9 +2,14 @@
 # finds no access point for, also on nets that a repair did not touch. That
 # pin's net loses its wire too, and the router runs again, at most three times.
 # Returns an empty string when the router finished, else the router's message.
+# The routed trunk is held through each run (flow/trunk_hold.tcl), and its
+# wires must come out of the router as they went in.
+source flow/trunk_hold.tcl
 proc route_retry {drc_report iterations tag} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
+        set trunk_before [trunk_signature]
+        hold_trunk $tag
         utl::teeStringBegin
         set failed [catch {
             detailed_route \
@@ -13,6 +18,10 @@ proc route_retry {drc_report iterations tag} {
                 -verbose 1
         } message]
         set output [utl::teeStringEnd]
+        release_trunk $tag
+        if {[trunk_signature] ne $trunk_before} {
+            return "the router changed a held trunk net's wire"
+        }
         if {!$failed} { return "" }
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
         if {$attempt == 3 || ![llength $pins]} { return $message }
@@ -26,6 +35,7 @@ proc route_retry {drc_report iterations tag} {
             if {$inst eq "NULL"} { return "$pin_name not found" }
             set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
             if {$net eq "NULL"} { return "$pin_name has no net" }
+            if {[$net getNonDefaultRule] ne "NULL"} { return "$pin_name of held trunk net [$net getName] has no access point" }
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
             puts "$tag: wire of [$net getName] removed for $pin_name"
         }

@@ -1,0 +1,136 @@
+# The clock trunk held through detailed routing.
+#
+# The detailed router reroutes trunk nets (the nets with the double-width
+# rule) in its repair passes although their wires were kept, lays them on met1
+# and met2, and writes some double-width runs back as empty paths: r23's ECO
+# left 87 trunk nets open and 12.8% of the trunk on met1, against 1.5% after
+# the first route, and every antenna round stopped on trunk nets that the
+# router had broken in its own passes (DRT-0206; runs/r23_trunk_opens.rst).
+#
+# hold_trunk makes each routed trunk net special, with a copy of its wire's
+# shapes as special wires, which the router reads as fixed shapes of that net:
+# it routes other nets around them and neither reroutes nor writes the trunk.
+# The regular wire is detached from its net meanwhile and the net's guides are
+# set aside: with the wire left on a special net, the router took it for
+# routing of a net that it does not route and stopped (DRT-0053, r24's first
+# try). release_trunk takes the copies away, makes the nets regular again and
+# gives each its own wire and guides back. Other nets keep the layers' own
+# spacing to the held trunk, not the rule's wider spacing.
+
+# The trunk nets that hold_trunk made special, by name, with their detached
+# wires and their guides {layer via_layer x0 y0 x1 y1 congested}
+set ::held_trunk {}
+array set ::held_wire {}
+array set ::held_guides {}
+
+# A wire's shapes as {layer x0 y0 x1 y1} rectangles and {via name x y} vias,
+# the via at its origin.
+proc trunk_wire_shapes {wire} {
+    set shapes {}
+    set it [odb::dbWirePathItr]
+    $it begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$it getNextPath $path]} {
+        while {[$it getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                set kind tech
+                if {$via eq "NULL"} { set via [$shape getVia]; set kind block }
+                set point [$path_shape cget -point]
+                lappend shapes [list via $kind [$via getName] [$point x] [$point y]]
+            } else {
+                lappend shapes [list rect [[$shape getTechLayer] getName] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+
+proc hold_trunk {tag} {
+    set block [ord::get_db_block]
+    set tech [[$block getDataBase] getTech]
+    if {[llength $::held_trunk]} { error "hold_trunk: the trunk is held already" }
+    set count 0
+    set shapes_total 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set shapes [trunk_wire_shapes $wire]
+        if {![llength $shapes]} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape $shapes {
+            if {[lindex $shape 0] eq "rect"} {
+                lassign $shape - layer x0 y0 x1 y1
+                odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+            } else {
+                lassign $shape - kind name x y
+                if {$kind eq "tech"} {
+                    set via [$tech findVia $name]
+                } else {
+                    set via [$block findVia $name]
+                }
+                if {$via eq "NULL"} { error "hold_trunk: via $name of [$net getName] not found" }
+                odb::dbSBox_create $swire $via $x $y NONE
+            }
+            incr shapes_total
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set via_layer [$guide getViaLayer]
+            lappend guides [list [[$guide getLayer] getName] \
+                [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+        }
+        set ::held_guides([$net getName]) $guides
+        $net clearGuides
+        $wire detach
+        set ::held_wire([$net getName]) $wire
+        $net setSpecial
+        lappend ::held_trunk [$net getName]
+        incr count
+    }
+    puts "$tag: trunk held: $count nets, $shapes_total shapes as special wires"
+    return $count
+}
+
+proc release_trunk {tag} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach name $::held_trunk {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "release_trunk: net $name is gone" }
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+        $net clearSpecial
+        if {[$net getWire] ne "NULL"} { error "release_trunk: the router wrote a wire on held net $name" }
+        $::held_wire($name) attach $net
+        set tech [[$block getDataBase] getTech]
+        foreach guide $::held_guides($name) {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested
+            odb::dbGuide_create $net [$tech findLayer $layer] \
+                [expr {$via_layer eq "" ? "NULL" : [$tech findLayer $via_layer]}] \
+                [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+        }
+        incr count
+    }
+    set ::held_trunk {}
+    array unset ::held_wire
+    array unset ::held_guides
+    puts "$tag: trunk released: $count nets"
+    return $count
+}
+
+# A signature of every trunk net's wire, to show that the router kept it
+proc trunk_signature {} {
+    set block [ord::get_db_block]
+    set signature {}
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+        lappend signature [$net getName] [trunk_wire_shapes [$net getWire]]
+    }
+    return $signature
+}
