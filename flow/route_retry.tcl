@@ -3,12 +3,17 @@
 # pin's net loses its wire too, and the router runs again, at most three times.
 # Returns an empty string when the router finished, else the router's message.
 # The routed trunk is held through each run (flow/trunk_hold.tcl), and its
-# wires must come out of the router as they went in.
+# wires must come out of the router as they went in. A held trunk net that
+# the router's last violations name loses its wire, and the router runs again
+# with it free (at most twice); violations that stay after that are left to
+# the checks after routing.
 source flow/trunk_hold.tcl
 proc route_retry {drc_report iterations tag} {
     set block [ord::get_db_block]
+    set freed_rounds 0
     for {set attempt 1} {1} {incr attempt} {
-        set trunk_before [trunk_signature]
+        set held [trunk_to_hold]
+        set trunk_before [trunk_signature $held]
         hold_trunk $tag
         utl::teeStringBegin
         set failed [catch {
@@ -19,10 +24,23 @@ proc route_retry {drc_report iterations tag} {
         } message]
         set output [utl::teeStringEnd]
         release_trunk $tag
-        if {[trunk_signature] ne $trunk_before} {
+        if {[trunk_signature $held] ne $trunk_before} {
             return "the router changed a held trunk net's wire"
         }
-        if {!$failed} { return "" }
+        if {!$failed} {
+            set blocked [trunk_nets_in_report $drc_report $held]
+            if {![llength $blocked]} { return "" }
+            if {$freed_rounds == 2} {
+                puts "$tag: held trunk nets still in the router's violations, left to the checks: $blocked"
+                return ""
+            }
+            incr freed_rounds
+            foreach name $blocked {
+                odb::dbWire_destroy [[$block findNet $name] getWire]
+            }
+            puts "$tag: held trunk nets in the router's violations lose their wires and are routed again: $blocked"
+            continue
+        }
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
         if {$attempt == 3 || ![llength $pins]} { return $message }
         foreach {line pin_name} $pins {

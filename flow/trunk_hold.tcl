@@ -49,31 +49,41 @@ proc trunk_wire_shapes {wire} {
     return $shapes
 }
 
+# The routed trunk nets that hold_trunk holds, by name
+proc trunk_to_hold {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL" || ![llength [trunk_wire_shapes $wire]]} continue
+        lappend names [$net getName]
+    }
+    return $names
+}
+
 proc hold_trunk {tag} {
     set block [ord::get_db_block]
     set tech [[$block getDataBase] getTech]
     if {[llength $::held_trunk]} { error "hold_trunk: the trunk is held already" }
     set count 0
     set shapes_total 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
+    foreach name [trunk_to_hold] {
+        set net [$block findNet $name]
         set wire [$net getWire]
-        if {$wire eq "NULL"} continue
         set shapes [trunk_wire_shapes $wire]
-        if {![llength $shapes]} continue
         set swire [odb::dbSWire_create $net ROUTED]
         foreach shape $shapes {
             if {[lindex $shape 0] eq "rect"} {
                 lassign $shape - layer x0 y0 x1 y1
                 odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
             } else {
-                lassign $shape - kind name x y
+                lassign $shape - kind via_name x y
                 if {$kind eq "tech"} {
-                    set via [$tech findVia $name]
+                    set via [$tech findVia $via_name]
                 } else {
-                    set via [$block findVia $name]
+                    set via [$block findVia $via_name]
                 }
-                if {$via eq "NULL"} { error "hold_trunk: via $name of [$net getName] not found" }
+                if {$via eq "NULL"} { error "hold_trunk: via $via_name of $name not found" }
                 odb::dbSBox_create $swire $via $x $y NONE
             }
             incr shapes_total
@@ -124,13 +134,36 @@ proc release_trunk {tag} {
     return $count
 }
 
-# A signature of every trunk net's wire, to show that the router kept it
-proc trunk_signature {} {
+# A signature of the trunk nets' wires (of the named nets, else of every
+# routed trunk net), to show that the router kept them
+proc trunk_signature {{names {}}} {
     set block [ord::get_db_block]
     set signature {}
-    foreach net [$block getNets] {
+    if {[llength $names]} {
+        set nets [lmap name $names {$block findNet $name}]
+    } else {
+        set nets [$block getNets]
+    }
+    foreach net $nets {
         if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
         lappend signature [$net getName] [trunk_wire_shapes [$net getWire]]
     }
     return $signature
+}
+
+# Held trunk nets that a router's violation report names: the router cannot
+# move a held shape, so a violation between a held trunk wire and another
+# net's pin or wire stays (r24's ECO: 3 met1 spacing markers between trunk
+# stubs of the bounded first route and signal nets).
+proc trunk_nets_in_report {drc_report names} {
+    if {![file exists $drc_report]} { error "trunk_nets_in_report: $drc_report is missing" }
+    set channel [open $drc_report]
+    set text [read $channel]
+    close $channel
+    set found {}
+    foreach {match net} [regexp -all -inline {net:(\S+)} $text] {
+        set net [string map {\\ ""} $net]
+        if {$net in $names && $net ni $found} { lappend found $net }
+    }
+    return $found
 }
