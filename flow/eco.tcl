@@ -160,6 +160,11 @@ foreach inst $touched {
     }
 }
 puts "$tag: wires of $rerouted nets removed around [llength $touched] cells; $kept_trunk trunk pins kept their nets' wires"
+# Trunk nets that the last pass's routing left in violations with other nets
+# are routed again here (flow/trunk_hold.tcl, flow/route_retry.tcl).
+if {[info exists ::env(ECO_FREE_DRC)]} {
+    free_reported_trunk $report_dir/$::env(ECO_FREE_DRC) $tag
+}
 global_route -end_incremental -allow_congestion
 
 # detailed routing, past pins without an access point, then again for nets

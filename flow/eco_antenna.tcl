@@ -1,11 +1,22 @@
 # Antenna repair on the routed and repaired database: diodes, then detailed
-# routing of what they changed, in up to three rounds.
+# routing of what they changed, in up to three rounds, one round a process
+# (ANTENNA_ROUND, from flow/flow.mk): a second routing run with the trunk held
+# in one session stopped with DRT-0053 (flow/route_retry.tcl). Round 1 reads
+# the last ECO pass's database (ECO_LAST) and the later rounds the database
+# that the round before wrote. A round with nothing left to do writes
+# 8_3_antenna.done, and the rounds after it do not run.
 
 source flow/settings.tcl
 source flow/route_retry.tcl
 
-# the last ECO pass's database (ECO_LAST, from flow/flow.mk)
-read_db $result_dir/$::env(ECO_LAST).odb
+set round $::env(ANTENNA_ROUND)
+if {$round == 1} {
+    read_db $result_dir/$::env(ECO_LAST).odb
+    set previous_drc $report_dir/$::env(ECO_DRC)
+} else {
+    read_db $result_dir/8_3_antenna.odb
+    set previous_drc $report_dir/eco_antenna_drc.rpt
+}
 set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 set_thread_count $threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -33,45 +44,51 @@ foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk_nets $net }
 }
 grt::set_congestion_iterations 40
+if {$round == 1} { write_db $result_dir/8_3_antenna.odb }
+set violators [check_antennas]
+puts "eco_antenna: round $round, $violators nets over the rule"
+# Trunk nets in the last routing run's violations are routed again here
+# (flow/trunk_hold.tcl).
+set freed [free_reported_trunk $previous_drc eco_antenna]
+if {$violators == 0 && $freed == 0} {
+    set done [open $result_dir/8_3_antenna.done w]
+    puts $done "round $round: no net over the rule, no trunk net to route again"
+    close $done
+    check_antennas -report_file $report_dir/eco_antenna.rpt
+    puts "eco_antenna: 0 nets over the rule after round [expr {$round - 1}]"
+    exit 0
+}
+# The trunk is routed globally without its rule and gets it back for
+# detailed routing. r23 kept the rule off through detailed routing too:
+# the router then read the trunk's double-width wires as plain nets' and
+# stopped in its connectivity check on 14 trunk nets in its third pass
+# (DRT-0206), so the rule is back for detailed routing. There the trunk
+# nets that kept their wires are held (flow/trunk_hold.tcl, in
+# route_retry): the router broke them in its own passes whether the rule
+# was on or off. A trunk net that gets a diode loses its wire and is routed
+# with the rule like any changed net.
+foreach net $trunk_nets { $net setNonDefaultRule NULL }
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if {[catch {
+    if {$violators > 0} { repair_antennas -ratio_margin 10 -allow_congestion }
+    foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
+    set routed [route_retry $report_dir/eco_antenna_drc.rpt $iterations eco_antenna]
+    if {$routed ne ""} { error $routed }
+    set routed [route_open_nets $report_dir/eco_antenna_drc.rpt $iterations eco_antenna]
+    if {$routed ne ""} { error $routed }
+} message]} {
+    puts "eco_antenna: ROUND FAILED in round $round, the database of the round before stands: $message"
+    set done [open $result_dir/8_3_antenna.done w]
+    puts $done "round $round failed: $message"
+    close $done
+    exit 0
+}
 write_db $result_dir/8_3_antenna.odb
-set failed_round 0
-for {set round 1} {$round <= 3} {incr round} {
-    set violators [check_antennas]
-    puts "eco_antenna: round $round, $violators nets over the rule"
-    if {$violators == 0} break
-    # The trunk is routed globally without its rule and gets it back for
-    # detailed routing. r23 kept the rule off through detailed routing too:
-    # the router then read the trunk's double-width wires as plain nets' and
-    # stopped in its connectivity check on 14 trunk nets in its third pass
-    # (DRT-0206), so the rule is back for detailed routing. There the trunk
-    # nets that kept their wires are held (flow/trunk_hold.tcl, in
-    # route_retry): the router broke them in its own passes whether the rule
-    # was on or off. A trunk net that gets a diode loses its wire and is routed
-    # with the rule like any changed net.
-    foreach net $trunk_nets { $net setNonDefaultRule NULL }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    if {[catch {
-        repair_antennas -ratio_margin 10 -allow_congestion
-        foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
-        set routed [route_retry $report_dir/eco_antenna_drc.rpt $iterations eco_antenna]
-        if {$routed ne ""} { error $routed }
-        set routed [route_open_nets $report_dir/eco_antenna_drc.rpt $iterations eco_antenna]
-        if {$routed ne ""} { error $routed }
-    } message]} {
-        foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
-        puts "eco_antenna: ROUND FAILED in round $round, the database of the round before stands: $message"
-        set failed_round $round
-        break
-    }
-    write_db $result_dir/8_3_antenna.odb
-    # The padding serves legalisation only (flow/eco.tcl).
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-    check_macros
-    if {[catch { check_placement -verbose -report_file_name $report_dir/eco_antenna_check.rpt } message]} {
-        fail "check_placement after antenna round $round: $message"
-    }
+# The padding serves legalisation only (flow/eco.tcl).
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_macros
+if {[catch { check_placement -verbose -report_file_name $report_dir/eco_antenna_check.rpt } message]} {
+    fail "check_placement after antenna round $round: $message"
 }
-if {!$failed_round} {
-    set left [check_antennas -report_file $report_dir/eco_antenna.rpt]
-    puts "eco_antenna: $left nets over the rule after the last round"
-}
+set left [check_antennas -report_file $report_dir/eco_antenna.rpt]
+puts "eco_antenna: $left nets over the rule after round $round"

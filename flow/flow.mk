@@ -135,7 +135,7 @@ eco2: eco
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco2 $(FLOW_RESULTS)/8_2_eco2.odb \
 	    $(FLOW_RESULTS)/8_2_eco.odb $(FLOW_RESULTS)/8_2_eco.spef flow/eco.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
-	    bash -c 'set -e; export ECO_IN=8_2_eco ECO_OUT=8_2_eco2 ECO_TAG=eco2; \
+	    bash -c 'set -e; export ECO_IN=8_2_eco ECO_OUT=8_2_eco2 ECO_TAG=eco2 ECO_FREE_DRC=eco_drc.rpt; \
 	        openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl; \
 	        EXTRACT_STAGE=8_2_eco2 $(OPENROAD_RUN) flow/extract.tcl; \
 	        $(OPENROAD_RUN) flow/eco_report.tcl'
@@ -152,11 +152,16 @@ eco2: eco
 # first pass's database).
 ECO_PASSES ?= 2
 ECO_LAST = $(if $(filter 1,$(ECO_PASSES)),8_2_eco,8_2_eco2)
+ECO_LAST_TAG = $(if $(filter 1,$(ECO_PASSES)),eco,eco2)
 eco-antenna: $(if $(filter 1,$(ECO_PASSES)),eco,eco2)
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_LAST=$(ECO_LAST) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS) input=$(ECO_LAST)" $(RUN_STAGE) eco_antenna $(FLOW_RESULTS)/8_3_antenna.odb \
 	    $(FLOW_RESULTS)/$(ECO_LAST).odb flow/eco_antenna.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/settings.tcl -- \
-	    openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_antenna.tcl
+	    bash -c 'set -e; rm -f $(FLOW_RESULTS)/8_3_antenna.done; \
+	        for round in 1 2 3; do \
+	            ANTENNA_ROUND=$$round ECO_DRC=$(ECO_LAST_TAG)_drc.rpt openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_antenna.tcl; \
+	            [ ! -e $(FLOW_RESULTS)/8_3_antenna.done ] || break; \
+	        done'
 	@grep -sh "^eco_antenna" $(FLOW_BUILD)/logs/eco_antenna.log || true
 
 finish: eco-antenna

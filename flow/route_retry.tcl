@@ -3,14 +3,16 @@
 # pin's net loses its wire too, and the router runs again, at most three times.
 # Returns an empty string when the router finished, else the router's message.
 # The routed trunk is held through each run (flow/trunk_hold.tcl), and its
-# wires must come out of the router as they went in. A held trunk net that
-# the router's last violations name loses its wire, and the router runs again
-# with it free (at most twice); violations that stay after that are left to
-# the checks after routing.
+# wires must come out of the router as they went in. The router cannot move a
+# held shape, so a violation between a held trunk wire and another net can
+# stay; the held trunk nets that the router's last violations name are listed,
+# and the next routing run frees them (free_reported_trunk). It is not done
+# here: a second held run in the same session stopped at its first pass with
+# DRT-0053 in r24's antenna round and second ECO pass, so each held run that
+# must follow another is a process of its own.
 source flow/trunk_hold.tcl
 proc route_retry {drc_report iterations tag} {
     set block [ord::get_db_block]
-    set freed_rounds 0
     for {set attempt 1} {1} {incr attempt} {
         set held [trunk_to_hold]
         set trunk_before [trunk_signature $held]
@@ -29,17 +31,10 @@ proc route_retry {drc_report iterations tag} {
         }
         if {!$failed} {
             set blocked [trunk_nets_in_report $drc_report $held]
-            if {![llength $blocked]} { return "" }
-            if {$freed_rounds == 2} {
-                puts "$tag: held trunk nets still in the router's violations, left to the checks: $blocked"
-                return ""
+            if {[llength $blocked]} {
+                puts "$tag: held trunk nets in the router's last violations, freed at the next routing run: $blocked"
             }
-            incr freed_rounds
-            foreach name $blocked {
-                odb::dbWire_destroy [[$block findNet $name] getWire]
-            }
-            puts "$tag: held trunk nets in the router's violations lose their wires and are routed again: $blocked"
-            continue
+            return ""
         }
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
         if {$attempt == 3 || ![llength $pins]} { return $message }

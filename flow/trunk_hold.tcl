@@ -167,3 +167,15 @@ proc trunk_nets_in_report {drc_report names} {
     }
     return $found
 }
+
+# The trunk nets that the last held run's report names lose their wires, so
+# that the next run routes them like any changed net (they keep their guides).
+proc free_reported_trunk {drc_report tag} {
+    set block [ord::get_db_block]
+    set found [trunk_nets_in_report $drc_report [trunk_to_hold]]
+    foreach name $found {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    puts "$tag: [llength $found] trunk nets named in $drc_report freed for routing: $found"
+    return [llength $found]
+}
