@@ -9,14 +9,23 @@
 # and the next routing run frees them (free_reported_trunk). It is not done
 # here: a second held run in the same session stopped at its first pass with
 # DRT-0053 in r24's antenna round and second ECO pass, so each held run that
-# must follow another is a process of its own.
+# must follow another is a process of its own. A run that must follow in the
+# same session (past DRT-1231, or for nets left open) holds nothing, and the
+# router may then reroute trunk nets as before r24 (first_held 0 from
+# route_open_nets).
 source flow/trunk_hold.tcl
-proc route_retry {drc_report iterations tag} {
+proc route_retry {drc_report iterations tag {first_held 1}} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
-        set held [trunk_to_hold]
-        set trunk_before [trunk_signature $held]
-        hold_trunk $tag
+        set hold [expr {$attempt == 1 && $first_held}]
+        set held {}
+        if {$hold} {
+            set held [trunk_to_hold]
+            set trunk_before [trunk_signature $held]
+            hold_trunk $tag
+        } else {
+            puts "$tag: routing again in this session, with the trunk not held"
+        }
         utl::teeStringBegin
         set failed [catch {
             detailed_route \
@@ -25,8 +34,8 @@ proc route_retry {drc_report iterations tag} {
                 -verbose 1
         } message]
         set output [utl::teeStringEnd]
-        release_trunk $tag
-        if {[trunk_signature $held] ne $trunk_before} {
+        if {$hold} { release_trunk $tag }
+        if {$hold && [trunk_signature $held] ne $trunk_before} {
             return "the router changed a held trunk net's wire"
         }
         if {!$failed} {
@@ -86,7 +95,7 @@ proc route_open_nets {drc_report iterations tag} {
             set net [$block findNet [lindex $item 0]]
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
-        set message [route_retry $drc_report $iterations $tag]
+        set message [route_retry $drc_report $iterations $tag 0]
         if {$message ne ""} { return "detailed_route after removing open nets' wires: $message" }
     }
 }

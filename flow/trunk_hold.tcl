@@ -18,7 +18,10 @@
 # spacing to the held trunk, not the rule's wider spacing.
 
 # The trunk nets that hold_trunk made special, by name, with their detached
-# wires and their guides {layer via_layer x0 y0 x1 y1 congested}
+# wires and their guides {layer via_layer x0 y0 x1 y1 congested jumper
+# connected-to-pin}. The last two flags must come back too: r24's ECO gave the
+# guides back without them, and the antenna round's router then routed none
+# of the three trunk nets that it was to route again (each open at every pin).
 set ::held_trunk {}
 array set ::held_wire {}
 array set ::held_guides {}
@@ -94,7 +97,8 @@ proc hold_trunk {tag} {
             set via_layer [$guide getViaLayer]
             lappend guides [list [[$guide getLayer] getName] \
                 [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] \
+                [$guide isJumper] [$guide isConnectedToTerm]]
         }
         set ::held_guides([$net getName]) $guides
         $net clearGuides
@@ -120,10 +124,12 @@ proc release_trunk {tag} {
         $::held_wire($name) attach $net
         set tech [[$block getDataBase] getTech]
         foreach guide $::held_guides($name) {
-            lassign $guide layer via_layer x0 y0 x1 y1 congested
-            odb::dbGuide_create $net [$tech findLayer $layer] \
+            lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+            set restored [odb::dbGuide_create $net [$tech findLayer $layer] \
                 [expr {$via_layer eq "" ? "NULL" : [$tech findLayer $via_layer]}] \
-                [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+                [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $restored setIsJumper $jumper
+            $restored setIsConnectedToTerm $to_term
         }
         incr count
     }

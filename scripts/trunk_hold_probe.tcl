@@ -21,7 +21,8 @@ proc guide_signature {} {
             set via_layer [$guide getViaLayer]
             lappend signature [list [$net getName] [[$guide getLayer] getName] \
                 [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] \
+                [$guide isJumper] [$guide isConnectedToTerm]]
         }
     }
     return [lsort $signature]
