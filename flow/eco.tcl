@@ -165,6 +165,10 @@ puts "$tag: wires of $rerouted nets removed around [llength $touched] cells; $ke
 if {[info exists ::env(ECO_FREE_DRC)]} {
     free_reported_trunk $report_dir/$::env(ECO_FREE_DRC) $tag
 }
+# Trunk nets that short or crowd each other are routed again too: the router
+# sees no violation between two held nets (r24: 8 shorts from the bounded
+# first route stood through the ECO and were found by sign-off's LVS).
+free_trunk_conflicts $tag
 global_route -end_incremental -allow_congestion
 
 # detailed routing, past pins without an access point, then again for nets

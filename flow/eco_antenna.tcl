@@ -47,9 +47,10 @@ grt::set_congestion_iterations 40
 if {$round == 1} { write_db $result_dir/8_3_antenna.odb }
 set violators [check_antennas]
 puts "eco_antenna: round $round, $violators nets over the rule"
-# Trunk nets in the last routing run's violations are routed again here
-# (flow/trunk_hold.tcl).
+# Trunk nets in the last routing run's violations, and trunk nets that short
+# or crowd each other, are routed again here (flow/trunk_hold.tcl).
 set freed [free_reported_trunk $previous_drc eco_antenna]
+incr freed [free_trunk_conflicts eco_antenna]
 if {$violators == 0 && $freed == 0} {
     set done [open $result_dir/8_3_antenna.done w]
     puts $done "round $round: no net over the rule, no trunk net to route again"

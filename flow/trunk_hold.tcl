@@ -185,3 +185,74 @@ proc free_reported_trunk {drc_report tag} {
     puts "$tag: [llength $found] trunk nets named in $drc_report freed for routing: $found"
     return [llength $found]
 }
+
+# Trunk nets whose wires short or come closer than the layer's minimum spacing
+# to another trunk net's wires. The router reports no violation between two
+# held nets and cannot move either: r24's ECO database kept 8 shorts between
+# trunk nets from the bounded first route, which sign-off's LVS found. Returns
+# the names of the nets involved.
+proc trunk_conflicts {} {
+    set block [ord::get_db_block]
+    set tech [[$block getDataBase] getTech]
+    set bin 20000
+    set bins [dict create]
+    foreach name [trunk_to_hold] {
+        foreach shape [trunk_wire_shapes [[$block findNet $name] getWire]] {
+            if {[lindex $shape 0] eq "rect"} {
+                set rects [list [lrange $shape 1 end]]
+            } else {
+                lassign $shape - kind via_name x y
+                set via [expr {$kind eq "tech" ? [$tech findVia $via_name] : [$block findVia $via_name]}]
+                set rects {}
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                    lappend rects [list [$layer getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                        [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+                }
+            }
+            foreach rect $rects {
+                lassign $rect layer x0 y0 x1 y1
+                for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+                    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                        dict lappend bins "$layer,$bx,$by" [list $x0 $y0 $x1 $y1 $name]
+                    }
+                }
+            }
+        }
+    }
+    set found {}
+    dict for {key items} $bins {
+        set layer [lindex [split $key ,] 0]
+        set spacing [[$tech findLayer $layer] getSpacing]
+        set count [llength $items]
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [lindex $items $i] ax0 ay0 ax1 ay1 aname
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                lassign [lindex $items $j] bx0 by0 bx1 by1 bname
+                if {$aname eq $bname} continue
+                # closer than the spacing in both directions (a corner counts
+                # by its distance)
+                set dx [expr {max($bx0 - $ax1, $ax0 - $bx1, 0)}]
+                set dy [expr {max($by0 - $ay1, $ay0 - $by1, 0)}]
+                if {$dx * $dx + $dy * $dy < $spacing * $spacing} {
+                    if {$aname ni $found} { lappend found $aname }
+                    if {$bname ni $found} { lappend found $bname }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The trunk nets in conflict with each other lose their wires, so that the
+# next run routes them like any changed net.
+proc free_trunk_conflicts {tag} {
+    set block [ord::get_db_block]
+    set found [trunk_conflicts]
+    foreach name $found {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    puts "$tag: [llength $found] trunk nets in shorts or spacing conflicts with each other freed for routing: $found"
+    return [llength $found]
+}
