@@ -187,10 +187,11 @@ proc free_reported_trunk {drc_report tag} {
 }
 
 # Trunk nets whose wires short or come closer than the layer's minimum spacing
-# to another trunk net's wires. The router reports no violation between two
-# held nets and cannot move either: r24's ECO database kept 8 shorts between
+# to another trunk net's wires or to the supply's special wires. The router
+# reports no violation between two held nets, or between a held net and the
+# supply, and cannot move either: r24's ECO database kept 8 shorts between
 # trunk nets from the bounded first route, which sign-off's LVS found. Returns
-# the names of the nets involved.
+# the names of the trunk nets involved.
 proc trunk_conflicts {} {
     set block [ord::get_db_block]
     set tech [[$block getDataBase] getTech]
@@ -222,6 +223,48 @@ proc trunk_conflicts {} {
         }
     }
     set found {}
+    # against the supply's special wires (rails, straps and their vias): the
+    # router reads both as fixed, so it reports nothing between them either
+    # (r24: 16 met2 spacing markers between trunk stubs and VGND, found by
+    # sign-off's routing and DRC checks)
+    foreach net [$block getNets] {
+        if {![$net isSpecial] || $net in $::held_trunk} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                set rects {}
+                if {[$sbox isVia]} {
+                    set via [$sbox getTechVia]
+                    if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+                    lassign [$sbox getViaXY] x y
+                    foreach box [$via getBoxes] {
+                        set layer [$box getTechLayer]
+                        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                        lappend rects [list [$layer getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+                    }
+                } else {
+                    lappend rects [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                }
+                foreach rect $rects {
+                    lassign $rect layer x0 y0 x1 y1
+                    set spacing [[$tech findLayer $layer] getSpacing]
+                    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+                        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                            if {![dict exists $bins "$layer,$bx,$by"]} continue
+                            foreach item [dict get $bins "$layer,$bx,$by"] {
+                                lassign $item ax0 ay0 ax1 ay1 aname
+                                set dx [expr {max($x0 - $ax1, $ax0 - $x1, 0)}]
+                                set dy [expr {max($y0 - $ay1, $ay0 - $y1, 0)}]
+                                if {$dx * $dx + $dy * $dy < $spacing * $spacing && $aname ni $found} {
+                                    lappend found $aname
+                                }
+                            }
+                        }
+                    }
+                }
+            }
+        }
+    }
     dict for {key items} $bins {
         set layer [lindex [split $key ,] 0]
         set spacing [[$tech findLayer $layer] getSpacing]
