@@ -78,6 +78,8 @@ r22  ECO route, 20 passes        ECO (max RC)   -0.042  -0.04     -0.238   -    
 r23  ECO route, 20 passes        ECO (max RC)   -       -         -        -         0       847,947
 r23  lost trunk runs rewritten   ECO (max RC)   -0.328  -0.75     +0.102   -         0       847,947
 r23  side sign-off, final db     sign-off       -0.333  -0.76     -0.0003  -         0       847,947
+r24  ECO, trunk held, 64 passes  ECO (max RC)   -0.226  -0.47     +0.117   -         3       847,947
+r24  side sign-off, ECO db       sign-off       -0.231  -0.48     +0.007   -         -       847,947
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -139,3 +141,11 @@ r23 (``runs/r23_trunk_opens.rst``) runs one ECO pass from r22's first route;
 the router wrote 87 trunk nets open, the stage writes their lost runs again.
 Its sign-off row is a side run on the final database (no antenna repair), not
 recorded: hold -0.0003 ns is at ff; ss and tt hold pass.
+
+r24 (``runs/r24_trunk_held.rst``) runs the ECO again from the same first
+route with the trunk held through detailed routing: no open net, 3 router
+violations on held trunk wires. Its sign-off row is a side run on the ECO
+database (no antenna round), not recorded: hold +0.007 ns is the least over
+all corners and modes; LVS finds 8 shorts and the routing and DRC checks 24
+spacing markers, all on trunk wires of the bounded first route that the hold
+kept, so its DRC column stays empty.

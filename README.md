@@ -8,7 +8,7 @@ at ss, 1.60 V, 100 C with an aging derate. The design, its arithmetic and its
 floorplan are in `doc/specification.rst`; ports and registers are in
 `doc/interface.rst`.
 
-![Layout of r23 (HEAD's design), routed to 0 router violations with every net whole](runs/r23_layout.png)
+![Layout of r24 (HEAD's design) after the ECO stage, routed with the clock trunk held (picture from flow/finish.tcl)](runs/r24_layout.png)
 
 ## Status
 
@@ -86,8 +86,27 @@ four endpoints and hold by 0.0003 ns at ff on one, with 485 pins over the slew
 limit at ss, since no repair ran after the ECO's reroute (the second ECO pass,
 `make eco2`, is new and not yet run). The antenna round still stops: the
 router breaks trunk nets in its own passes and then stops in its connectivity
-check, with the trunk rule and without it, so 410 antenna nets stand. The
-open items are in `signoff/pending`. `LANES` is 4.
+check, with the trunk rule and without it, so 410 antenna nets stand.
+
+r24 (`runs/r24_trunk_held.rst`) holds the routed clock trunk through every
+detailed routing run (`flow/trunk_hold.tcl`): the trunk nets become special
+nets with their wires' shapes as special wires, which the router routes
+around and does not touch, and get their own wires and guides back after the
+run. The ECO pass from the same first route then ended with 0 open nets (r23:
+87) and 3 router violations, the trunk as the first route left it (6.6% on
+met1 and met2, against r23's 21.6%), and setup -0.226 ns at ss on its own
+extraction (r23: -0.328 ns). A side sign-off run on that database (not
+recorded) passes hold at every corner and mode for the first time, but fails
+LVS (8 shorts), routing and DRC (24 spacing markers): all lie on trunk wires
+of the bounded first route that the hold kept, against another held trunk net
+or the supply, between which the router reports nothing. The flow now frees
+such trunk nets before each held run (`trunk_conflicts`, 25 nets on r24's
+database, none on r23's), which no run has yet taken through sign-off. Two
+faults found on the way are fixed: a second held run in one session stops the
+router (DRT-0053), so each held run is a process of its own, and the guides
+came back without their connected-to-pin flags, which left re-routed trunk nets
+unrouted. The antenna round has not yet been completed and judged with the
+trunk held. The open items are in `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
 After it, an RTL change needs a reason from a report, a review or a failing test,
@@ -129,10 +148,10 @@ sign-off ceiling is 250,000 cells.
 | global route with met3 and met4 held to 0.15 and 0.10 (`make grt-headroom`) | 0 | 280 edges with the hub blockage, open (r21: 854; routability-driven placement: 1,157) | r22 trial blk |
 | setup / hold on global-route parasitics, ss | 0 | +0.055 ns / +0.127 ns after the repair at global routing and the trunk's reroute (r20: +0.082 / +0.090 ns; r16: -0.316 / +0.016 ns) | r22, HEAD's flow |
 | clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | ss: skew 1.079 ns, insertion 2.985 to 4.064 ns, open; tt: skew 0.619 ns, insertion 1.619 to 2.238 ns | `scripts/clock_latency.tcl` on the hand-off SPEF (r16) |
-| detailed route on met1 to met4 | clean | 0 violations after 2 bounded passes and 20 in the ECO stage (1 h 28 min on 14 threads); 87 trunk nets written open by the router, made whole by the stage's rewrite of 159 runs; routing check PASS in a side sign-off run | r23, HEAD's design (r22: 65 trunk nets open; r16: 5,325 violations after 5 bounded passes) |
-| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | -0.328 / +0.102 ns, open (+0.071 / +0.115 ns before rerouting); 484 lines over slew or capacitance, worst slew 3.47 ns; no second pass yet (r22, with 65 trunk nets open: -0.042 / -0.238 ns) | r23 ECO stage report |
-| antennas | clean | 410 nets after the ECO's routing, open: the antenna round stops in the router's connectivity check on trunk nets that the router breaks in its own passes, with the trunk rule and without it (DRT-0206), and the stage keeps the ECO database (r22: 418; r16: 345 by sign-off) | r23 antenna stage and side sign-off |
-| clock trunk on met3 and met4 at double width | all of it | 124 nets, 100.2 mm: 78.4% on met3 and met4, 12.8% on met1 and 8.8% on met2 (923 segments over 5 um), open (r22: 22.1%; r16: 7.6% on 104 nets) | `runs/r23_clock_trunk.rpt` (ECO database) |
+| detailed route on met1 to met4 | clean | trunk held: 3 violations after 64 ECO passes (1 h 01 min on 8 threads), 0 open nets; the side sign-off run's routing check finds 30 markers, all on held trunk wires of the bounded first route, now freed by the flow before each held run, not yet rerun, open | r24, HEAD's design (r23: 0 violations but 87 trunk nets written open; r16: 5,325 violations after 5 bounded passes) |
+| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | -0.226 / +0.117 ns, open (+0.071 / +0.115 ns before rerouting); 433 pins over slew, 12 over capacitance, worst slew 3.43 ns; the second pass has not completed (r23: -0.328 / +0.102 ns) | r24 ECO stage report |
+| antennas | clean | 409 nets after the ECO's routing, open; with the trunk held the round's router finished r24's first round (2 violations, no trunk net broken), but the round's second run in the same session stopped (DRT-0053) and the stage kept the ECO database (r23: 410; r16: 345 by sign-off) | r24 antenna stage and side sign-off |
+| clock trunk on met3 and met4 at double width | all of it | 124 nets, 100.4 mm: 93.4% on met3 and met4, 1.5% on met1 and 5.1% on met2 (229 segments over 5 um, most 5 to 16 um at the tap buffers' pins), core_clk without the rule, open (r23: 21.6% on met1 and met2; r16: 7.6% on 104 nets) | `runs/r24_clock_trunk.rpt` (ECO database) |
 | scan shift through all 8 chains, routed netlist | pass | SCAN PASS | `make scan-check` (r16) |
 | scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r16 netlist: CAPTURE PASS (0 mismatches, 128 masked, 3,257 flops changed by the capture) in 476 s, mutant CAPTURE FAIL (11 mismatches) in 506 s, with the logic held at X during shift; before that both stopped at the 900 s limit | `make scan-capture` at commit `13931b0` (r16) |
 | scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 2,005 flops (16,040), 1 lockup latch | stitch stage and floorplan and scan check (r16) |
@@ -143,9 +162,10 @@ sign-off ceiling is 250,000 cells.
 | clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns core, 0.75 ns cfg | up to 184.7 ps on 613 of 16,045 pins, open; skew at ss 0.429 ns core, 0.384 ns cfg | sign-off (r16) |
 | macros, sdc, exceptions, corners, parasitics, crossings, structure, placement, grid, gate-level simulation (24 runs), equivalence, RTL against the final netlist | pass | PASS | sign-off (r16) |
 | constrained endpoints | none free | PASS: the 97 scan data inputs of r07 are timed | sign-off (r16) |
-| DRC, LVS | clean | DRC clean (the kit's deck, density not checked) and LVS clean (no short, no open), in a side sign-off run on r23's final database, not recorded (r22: 65 opens; r16: 1,443 DRC markers and 437 shorts from the bounded route) | side sign-off run (r23) |
+| DRC, LVS | clean | r24: 24 spacing markers (m2.2, m3.2, m4.2) and 8 shorts, all on held trunk wires of the bounded first route, open; r23: DRC clean (density not checked) and LVS clean, in side sign-off runs, not recorded (r16: 1,443 DRC markers and 437 shorts from the bounded route) | side sign-off runs (r24, r23) |
 | full sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; drc and constrained (a stale pending row) failed; routing, antenna, lvs, slack, clocks and electrical open | `signoff run` with `--record` (r16) |
 | sign-off verdict, side run on r23's final database (not recorded) | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, drc and lvs fail only on their pending rows, which are now removed; record differs from r16's recorded figures (cell area, wire length, power, excepted endpoints); antenna (410 nets), slack, clocks and electrical open | `signoff run -j 10` on r23 (signoff 1.6d) |
+| sign-off verdict, side run on r24's ECO database (not recorded) | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, drc and lvs fail on held trunk wires; record differs from r16's recorded figures; antenna (409 nets), slack (setup -0.231 ns at ss, hold passes everywhere), clocks (177.5 ps on 12 pins at tt) and electrical (434 pins at ss) open | `signoff run -j 6` on r24 (signoff 1.6d) |
 | power, IR drop | 8 mW a macro; 3% | 164.0 mW (workload, tt); 0.27% on VPWR and VGND | sign-off (r16) |
 
 The `workload` and `schedule` runs hold every throughput slot to the 37,710
@@ -199,15 +219,17 @@ clone.
 |---|---|
 | `make signoff` | the level from a clean checkout to GDS and the hand-off views, then `signoff run` into `build/signoff-full` and the project's own checks (clock reports, floorplan and scan check, scan shift, scan capture, four-state reset check); each runs even when one before it fails |
 | `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco-antenna finish gds`; `ECO_PASSES=1` leaves out `eco2` |
-| `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, the routed database written as soon as the router returns; then every net checked for opens from the database's geometry (`flow/net_opens.tcl`): trunk runs that the router wrote as zero-length paths are written again, a net still open is routed again, and the stage fails if one stays open (since r23); then extraction and its report. In the chain to GDS since r17 |
-| `make eco2` | the same repair again on the first pass's own extraction (`8_2_eco2.odb`); added in r23 and not yet run |
-| `make eco-antenna` | antenna repair on the last ECO pass's routed database: up to three rounds of diodes and incremental detailed routing, the database written after each (`8_3_antenna.odb`); a stage of its own since r21 |
+| `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, the routed database written as soon as the router returns; then every net checked for opens from the database's geometry (`flow/net_opens.tcl`): trunk runs that the router wrote as zero-length paths are written again, a net still open is routed again, and the stage fails if one stays open (since r23); then extraction and its report. Every detailed routing run holds the routed clock trunk (`flow/trunk_hold.tcl`, since r24), after freeing trunk nets that short or crowd each other or the supply. In the chain to GDS since r17 |
+| `make eco2` | the same repair again on the first pass's own extraction (`8_2_eco2.odb`), after freeing the trunk nets that the first pass's last router violations name; added in r23, stopped in r24 by a second held run in one session (since fixed), not yet completed |
+| `make eco-antenna` | antenna repair on the last ECO pass's routed database: up to three rounds of diodes and incremental detailed routing, each round a process of its own that first frees the trunk nets of the last run's violations and of trunk conflicts, the database written after each (`8_3_antenna.odb`); a stage of its own since r21 |
 | `make handoff` | GDS, abstract LEF with met1 to met4 blocked, Liberty (derated) and SPEF at ss, tt and ff (one session a corner), netlists with and without supply pins, and the SDC of each mode in `build/handoff`; not yet run on a routed database of HEAD |
 | `make clock-report` | insertion delay and skew over every sink at ss and tt, and the trunk's wiring by layer and width |
 | `make scan-check` | scan shift simulation of the gate netlist through all eight chains |
 | `make scan-capture` | scan capture simulation of the routed netlist against the synthesized one, and of a copy with one gate enable tied low, which must fail |
 | `make reset-xcheck` | four-state Icarus simulation: no control output unknown after each reset |
 | `make grt-headroom` | global route of the database after hold repair with met3 and met4 adjusted by 0.15 and 0.10; fails on overflow. It judges a placement before detailed routing: r21 routed clean globally at full capacity, and its detailed route detoured in the region that this route shows congested |
+| `scripts/trunk_hold_probe.tcl` | holds and releases the trunk of a routed database without the router and checks that wires and guides come back unchanged and that each guard fails on a bad input (`TRUNK_PROBE_DB`, `TRUNK_PROBE_DRC`) |
+| `scripts/trunk_guide_flags.tcl` | copies the first route's trunk guide flags onto a database whose trunk guides lost them (r24's ECO database, made before the fix) |
 | `scripts/congestion_summary.py REPORT` | where a global route's overflow lies: by 500 x 250 um tile, on edges without capacity (over macros), and by unit of the nets on congested edges; for the congestion reports of `make grt-headroom` and `make grt` |
 | `make bench`, `make cases` | own quick bench runner; vectors from the model |
 
