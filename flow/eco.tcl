@@ -160,16 +160,17 @@ foreach inst $touched {
     }
 }
 puts "$tag: wires of $rerouted nets removed around [llength $touched] cells; $kept_trunk trunk pins kept their nets' wires"
+global_route -end_incremental -allow_congestion
 # Trunk nets that the last pass's routing left in violations with other nets
-# are routed again here (flow/trunk_hold.tcl, flow/route_retry.tcl).
+# are routed again here (flow/trunk_hold.tcl, flow/route_retry.tcl), and so
+# are trunk nets that short or crowd each other or the supply: the router sees
+# no violation between two held nets (r24: 8 shorts from the bounded first
+# route stood through the ECO and were found by sign-off's LVS). Their wires
+# go after the global route, which keeps their guides.
 if {[info exists ::env(ECO_FREE_DRC)]} {
     free_reported_trunk $report_dir/$::env(ECO_FREE_DRC) $tag
 }
-# Trunk nets that short or crowd each other are routed again too: the router
-# sees no violation between two held nets (r24: 8 shorts from the bounded
-# first route stood through the ECO and were found by sign-off's LVS).
 free_trunk_conflicts $tag
-global_route -end_incremental -allow_congestion
 
 # detailed routing, past pins without an access point, then again for nets
 # left open (flow/route_retry.tcl)

@@ -48,10 +48,12 @@ if {$round == 1} { write_db $result_dir/8_3_antenna.odb }
 set violators [check_antennas]
 puts "eco_antenna: round $round, $violators nets over the rule"
 # Trunk nets in the last routing run's violations, and trunk nets that short
-# or crowd each other, are routed again here (flow/trunk_hold.tcl).
-set freed [free_reported_trunk $previous_drc eco_antenna]
-incr freed [free_trunk_conflicts eco_antenna]
-if {$violators == 0 && $freed == 0} {
+# or crowd each other, are routed again here (flow/trunk_hold.tcl). They lose
+# their wires after the antenna repair, which writes wires from the global
+# route onto nets without one.
+set to_free [llength [trunk_nets_in_report $previous_drc [trunk_to_hold]]]
+incr to_free [llength [trunk_conflicts]]
+if {$violators == 0 && $to_free == 0} {
     set done [open $result_dir/8_3_antenna.done w]
     puts $done "round $round: no net over the rule, no trunk net to route again"
     close $done
@@ -73,6 +75,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 if {[catch {
     if {$violators > 0} { repair_antennas -ratio_margin 10 -allow_congestion }
     foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
+    free_reported_trunk $previous_drc eco_antenna
+    free_trunk_conflicts eco_antenna
     set routed [route_retry $report_dir/eco_antenna_drc.rpt $iterations eco_antenna]
     if {$routed ne ""} { error $routed }
     set routed [route_open_nets $report_dir/eco_antenna_drc.rpt $iterations eco_antenna]

@@ -176,6 +176,9 @@ proc trunk_nets_in_report {drc_report names} {
 
 # The trunk nets that the last held run's report names lose their wires, so
 # that the next run routes them like any changed net (they keep their guides).
+# Call it after repair_antennas: the antenna repair wrote wires from the global
+# route onto trunk nets that had lost theirs, which the hold then kept as they
+# were (r24's antenna round 2 held 118 of 123 trunk nets after freeing 14).
 proc free_reported_trunk {drc_report tag} {
     set block [ord::get_db_block]
     set found [trunk_nets_in_report $drc_report [trunk_to_hold]]
