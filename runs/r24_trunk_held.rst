@@ -176,3 +176,25 @@ nets. On r24's ECO database it finds 25 trunk nets, among them every net that
 sign-off's LVS and routing checks name; on r23's database, which passed LVS,
 routing and DRC, it finds none, so it is seen to fail on a bad input and pass
 on a good one. It takes 7 s.
+
+Antenna round 1
+===============
+
+The antenna stage of ``f0e4a4d`` on r24's ECO database with the trunk guides'
+flags given back (8 threads): 409 nets over the rule; the three trunk nets of
+the ECO's last violations freed; 898 diodes; detailed routing with 101 trunk
+nets held, 9,996 violations after the first pass, 5 after the 13th and 3
+after the 64th; **0 open nets**; **19 nets over the rule** after the round
+(409 before; one of them a trunk net, ``clktap_1_4_clk``). The router broke
+no trunk net. The 3 router violations are met1 spacing markers at
+``clktree_1_6_clk``, one of the freed nets: ``repair_antennas`` had written
+wires from the global route onto the freed nets, so the hold kept those
+instead of letting the router route them (``886ac26`` frees trunk nets after
+the antenna repair and after the ECO's global route; the next round held 108
+of 123 trunk nets after freeing 14, where it had held 118 before the change).
+
+The stage itself then failed on its last line: its script had been edited
+(``6632bb4``, one line longer) while the round's process was running, and the
+interpreter read the rest of the file at the old offset. The round's database
+had been written before; it is kept and judged below. Round 2 was then run by
+hand on it, with the stage's script of ``886ac26``, outside the stage's stamp.
