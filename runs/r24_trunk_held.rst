@@ -198,3 +198,27 @@ The stage itself then failed on its last line: its script had been edited
 interpreter read the rest of the file at the old offset. The round's database
 had been written before; it is kept and judged below. Round 2 was then run by
 hand on it, with the stage's script of ``886ac26``, outside the stage's stamp.
+
+Side sign-off run after antenna round 1
+=======================================
+
+``signoff run signoff/joint_detector.toml -j 7 --only
+antenna,lvs,routing,drc,parasitics,slack,electrical,clocks`` (signoff 1.6d)
+on round 1's database (finish and GDS from it), not recorded:
+
+- OPEN antenna: **19 nets** (409 on the ECO database), worst
+  ``u_chol_bank0/_07_`` on met3 at the SRAM pin ``csb1`` (ratio 15,919,
+  limit 4,513).
+- PASS parasitics.
+- OPEN slack: setup -0.248 ns at ss in func on 3 endpoints (TNS -0.477 ns);
+  hold -0.0195 ns at ff and -0.0003 ns at tt on one scan shift input
+  (``u_chol_bank2/wdata_q[13]`` to ``wdata_q[12]`` SCD), in both modes; on
+  the ECO database hold had passed everywhere.
+- OPEN electrical: 436 pins over the slew limit at ss (worst 3.449 ns), 66 at
+  tt; 10 over capacitance at ss, 4 at tt.
+- OPEN clocks: 176.6 ps at tt on the same 12 clock pins.
+- FAIL lvs: 4 shorts (r24's ECO database: 8): the trunk shorts that round 1
+  did not free, and VGND with ``clktap_1_5_clk`` and ``clktree_1_6_clk``,
+  whose wires from the global route the hold had kept.
+- FAIL routing: spacing markers on met1 to met4 and shorts, on the same trunk
+  nets, and off-grid and minimum-area markers on ``clktree_1_6_clk``.

@@ -105,8 +105,14 @@ database, none on r23's), which no run has yet taken through sign-off. Two
 faults found on the way are fixed: a second held run in one session stops the
 router (DRT-0053), so each held run is a process of its own, and the guides
 came back without their connected-to-pin flags, which left re-routed trunk nets
-unrouted. The antenna round has not yet been completed and judged with the
-trunk held. The open items are in `signoff/pending`. `LANES` is 4.
+unrouted. With the trunk held, the first antenna round on r24's ECO database
+finished for the first time on HEAD's design: 409 antenna nets went to 19
+(sign-off's antenna check, side run), with no open net and no trunk net
+broken; hold then misses by 0.020 ns at ff on one scan shift input. The
+antenna repair had written wires from the global route onto a freed trunk
+net, which the hold kept (LVS: 4 shorts), so trunk nets are now freed after
+the repair; a second round with that was started but not judged. The open
+items are in `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
 After it, an RTL change needs a reason from a report, a review or a failing test,
@@ -150,7 +156,7 @@ sign-off ceiling is 250,000 cells.
 | clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | ss: skew 1.079 ns, insertion 2.985 to 4.064 ns, open; tt: skew 0.619 ns, insertion 1.619 to 2.238 ns | `scripts/clock_latency.tcl` on the hand-off SPEF (r16) |
 | detailed route on met1 to met4 | clean | trunk held: 3 violations after 64 ECO passes (1 h 01 min on 8 threads), 0 open nets; the side sign-off run's routing check finds 30 markers, all on held trunk wires of the bounded first route, now freed by the flow before each held run, not yet rerun, open | r24, HEAD's design (r23: 0 violations but 87 trunk nets written open; r16: 5,325 violations after 5 bounded passes) |
 | setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | -0.226 / +0.117 ns, open (+0.071 / +0.115 ns before rerouting); 433 pins over slew, 12 over capacitance, worst slew 3.43 ns; the second pass has not completed (r23: -0.328 / +0.102 ns) | r24 ECO stage report |
-| antennas | clean | 409 nets after the ECO's routing, open; with the trunk held the round's router finished r24's first round (2 violations, no trunk net broken), but the round's second run in the same session stopped (DRT-0053) and the stage kept the ECO database (r23: 410; r16: 345 by sign-off) | r24 antenna stage and side sign-off |
+| antennas | clean | 19 nets after one antenna round with the trunk held (409 before it; 0 open nets, no trunk net broken), open; a second round not judged (r23: 410, no round finished; r16: 345) | side sign-off run on r24's round-1 database (not recorded) |
 | clock trunk on met3 and met4 at double width | all of it | 124 nets, 100.4 mm: 93.4% on met3 and met4, 1.5% on met1 and 5.1% on met2 (229 segments over 5 um, most 5 to 16 um at the tap buffers' pins), core_clk without the rule, open (r23: 21.6% on met1 and met2; r16: 7.6% on 104 nets) | `runs/r24_clock_trunk.rpt` (ECO database) |
 | scan shift through all 8 chains, routed netlist | pass | SCAN PASS | `make scan-check` (r16) |
 | scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r16 netlist: CAPTURE PASS (0 mismatches, 128 masked, 3,257 flops changed by the capture) in 476 s, mutant CAPTURE FAIL (11 mismatches) in 506 s, with the logic held at X during shift; before that both stopped at the 900 s limit | `make scan-capture` at commit `13931b0` (r16) |
@@ -165,6 +171,7 @@ sign-off ceiling is 250,000 cells.
 | DRC, LVS | clean | r24: 24 spacing markers (m2.2, m3.2, m4.2) and 8 shorts, all on held trunk wires of the bounded first route, open; r23: DRC clean (density not checked) and LVS clean, in side sign-off runs, not recorded (r16: 1,443 DRC markers and 437 shorts from the bounded route) | side sign-off runs (r24, r23) |
 | full sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; drc and constrained (a stale pending row) failed; routing, antenna, lvs, slack, clocks and electrical open | `signoff run` with `--record` (r16) |
 | sign-off verdict, side run on r23's final database (not recorded) | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, drc and lvs fail only on their pending rows, which are now removed; record differs from r16's recorded figures (cell area, wire length, power, excepted endpoints); antenna (410 nets), slack, clocks and electrical open | `signoff run -j 10` on r23 (signoff 1.6d) |
+| side run on r24's database after one antenna round (not recorded; `--only` antenna, lvs, routing, drc, parasitics, slack, electrical, clocks) | PASS | antenna 19 nets; LVS 4 shorts on trunk nets; setup -0.248 ns at ss, hold -0.020 ns at ff on one scan shift input; 436 pins over slew at ss; clock-pin slew 176.6 ps at tt on 12 pins; parasitics PASS | `signoff run -j 7 --only ...` on r24 round 1 (signoff 1.6d) |
 | sign-off verdict, side run on r24's ECO database (not recorded) | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, drc and lvs fail on held trunk wires; record differs from r16's recorded figures; antenna (409 nets), slack (setup -0.231 ns at ss, hold passes everywhere), clocks (177.5 ps on 12 pins at tt) and electrical (434 pins at ss) open | `signoff run -j 6` on r24 (signoff 1.6d) |
 | power, IR drop | 8 mW a macro; 3% | 164.0 mW (workload, tt); 0.27% on VPWR and VGND | sign-off (r16) |
 
