@@ -222,3 +222,8 @@ on round 1's database (finish and GDS from it), not recorded:
   whose wires from the global route the hold had kept.
 - FAIL routing: spacing markers on met1 to met4 and shorts, on the same trunk
   nets, and off-grid and minimum-area markers on ``clktree_1_6_clk``.
+- FAIL drc (3,353 s): 13 m2.2, 5 m3.2, 5 m4.2, 2 m1.2 and 1 m3.6 markers,
+  and 82 off-grid markers on mcon, met1, met2 and via, the off-grid ones on
+  ``clktree_1_6_clk``'s wires from the global route.
+- Verdict (partial run): SIGNOFF FAIL; failed routing, drc, lvs; open
+  antenna, slack, clocks, electrical; parasitics passed.
