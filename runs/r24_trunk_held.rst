@@ -227,3 +227,18 @@ on round 1's database (finish and GDS from it), not recorded:
   ``clktree_1_6_clk``'s wires from the global route.
 - Verdict (partial run): SIGNOFF FAIL; failed routing, drc, lvs; open
   antenna, slack, clocks, electrical; parasitics passed.
+
+Antenna round 2 (by hand, not judged by sign-off)
+=================================================
+
+``ANTENNA_ROUND=2`` with the stage's script of ``886ac26`` on round 1's
+database, 8 threads, outside the stage's stamp: 19 nets over the rule; the
+trunk net of round 1's last violations (``clktree_1_6_clk``) and 13 trunk
+nets in conflicts freed after the antenna repair; 108 trunk nets held;
+1,733 violations after the first pass, 4 after the 9th and after the 64th;
+**0 open nets**; **4 nets over the rule** after the round. The trunk conflict
+check finds **0** trunk nets on the round's database (25 on the ECO database,
+13 before this round). The 4 router violations are met1 spacing markers
+between stubs of two held trunk nets (``clktree_1_15_clk``,
+``clktap_4_24_clk``) and signal nets, which a third round would free. The
+database has no finish, GDS or sign-off run; the session ended first.

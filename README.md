@@ -111,8 +111,10 @@ finished for the first time on HEAD's design: 409 antenna nets went to 19
 broken; hold then misses by 0.020 ns at ff on one scan shift input. The
 antenna repair had written wires from the global route onto a freed trunk
 net, which the hold kept (LVS: 4 shorts), so trunk nets are now freed after
-the repair; a second round with that was started but not judged. The open
-items are in `signoff/pending`. `LANES` is 4.
+the repair. A second round with that, run by hand, left 4 antenna nets, no
+open net and no trunk conflict by the flow's own checks, with 4 met1 spacing
+markers at two held trunk stubs; it has no sign-off run. The open items are
+in `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
 After it, an RTL change needs a reason from a report, a review or a failing test,
