@@ -12,7 +12,16 @@ source flow/route_retry.tcl
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "8_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "8_2_eco"}]
 set tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "eco"}]
-read_db $result_dir/$eco_in.odb
+# The hold repair at ff (flow/eco_hold.tcl) wrote the pass's input with its
+# cells added, and their names; they count as changed cells here.
+set hold_ff_db $result_dir/${eco_out}_hold_ff.odb
+set hold_ff_list $result_dir/${eco_out}_hold_ff.txt
+if {![file exists $hold_ff_db] || ![file exists $hold_ff_list]} {
+    fail "the hold repair at ff left no $hold_ff_db and $hold_ff_list"
+}
+read_db $hold_ff_db
+set hold_ff_cells [split [string trim [read [set list [open $hold_ff_list]]]] "\n"]
+close $list
 set ::clock_tree_built 1
 load_timing ss_100C_1v60 flow
 set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
@@ -28,11 +37,21 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
 }
+foreach name $hold_ff_cells {
+    if {[$block findInst $name] eq "NULL"} { fail "cell $name of the hold repair at ff is missing" }
+    set master_before($name) ""
+}
+puts "$tag: [llength $hold_ff_cells] cells from the hold repair at ff"
 
 # Short incremental reroutes, as in antenna repair at global routing
 grt::set_congestion_iterations 5
 grt::set_allow_congestion 1
 global_route -start_incremental
+
+# Leaf clock nets over the clock-pin slew limit: their gates are cloned once
+# more (flow/eco_leaves.tcl). The gate and its clone both count as changed.
+source flow/eco_leaves.tcl
+foreach inst [split_slow_leaves 0.22 $tag] { set master_before([$inst getName]) "" }
 
 # A buffer at each port that switches (sign-off's electrical check): in r16, 91
 # ports met logic directly. buffer_ports leaves clock ports alone, so a port

@@ -123,9 +123,11 @@ route-extract: route
 eco: route-extract
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco $(FLOW_RESULTS)/8_2_eco.odb \
-	    $(FLOW_RESULTS)/8_route.odb $(FLOW_RESULTS)/8_route.spef flow/eco.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
-	    bash -c 'set -e; \
+	    $(FLOW_RESULTS)/8_route.odb $(FLOW_RESULTS)/8_route.spef flow/eco_hold.tcl flow/eco.tcl flow/eco_leaves.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    bash -c 'set -e; rm -f $(FLOW_RESULTS)/8_2_eco_hold_ff.odb $(FLOW_RESULTS)/8_2_eco_hold_ff.txt; \
+	        $(OPENROAD_RUN) flow/eco_hold.tcl; \
 	        openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl; \
+	        rm -f $(FLOW_RESULTS)/8_2_eco_hold_ff.odb; \
 	        EXTRACT_STAGE=8_2_eco $(OPENROAD_RUN) flow/extract.tcl; \
 	        $(OPENROAD_RUN) flow/eco_report.tcl'
 	@grep -sh "^eco" $(FLOW_BUILD)/reports/eco_timing.rpt | tail -2 || true
@@ -134,9 +136,12 @@ eco: route-extract
 eco2: eco
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco2 $(FLOW_RESULTS)/8_2_eco2.odb \
-	    $(FLOW_RESULTS)/8_2_eco.odb $(FLOW_RESULTS)/8_2_eco.spef flow/eco.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    $(FLOW_RESULTS)/8_2_eco.odb $(FLOW_RESULTS)/8_2_eco.spef flow/eco_hold.tcl flow/eco.tcl flow/eco_leaves.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
 	    bash -c 'set -e; export ECO_IN=8_2_eco ECO_OUT=8_2_eco2 ECO_TAG=eco2 ECO_FREE_DRC=eco_drc.rpt; \
+	        rm -f $(FLOW_RESULTS)/8_2_eco2_hold_ff.odb $(FLOW_RESULTS)/8_2_eco2_hold_ff.txt; \
+	        $(OPENROAD_RUN) flow/eco_hold.tcl; \
 	        openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl; \
+	        rm -f $(FLOW_RESULTS)/8_2_eco2_hold_ff.odb; \
 	        EXTRACT_STAGE=8_2_eco2 $(OPENROAD_RUN) flow/extract.tcl; \
 	        $(OPENROAD_RUN) flow/eco_report.tcl'
 	@grep -sh "^eco2" $(FLOW_BUILD)/reports/eco2_timing.rpt | tail -2 || true
