@@ -52,6 +52,10 @@ global_route -start_incremental
 # more (flow/eco_leaves.tcl). The gate and its clone both count as changed.
 source flow/eco_leaves.tcl
 foreach inst [split_slow_leaves 0.22 $tag] { set master_before([$inst getName]) "" }
+# SRAM pins tied far from their tie cell get a tie cell of their own
+# (flow/eco_ties.tcl); the old and the new tie cells count as changed.
+source flow/eco_ties.tcl
+foreach inst [split_macro_ties 100 40 $tag] { set master_before([$inst getName]) "" }
 
 # A buffer at each port that switches (sign-off's electrical check): in r16, 91
 # ports met logic directly. buffer_ports leaves clock ports alone, so a port

@@ -1,5 +1,5 @@
 # Antenna repair on the routed and repaired database: diodes, then detailed
-# routing of what they changed, in up to three rounds, one round a process
+# routing of what they changed, in up to five rounds, one round a process
 # (ANTENNA_ROUND, from flow/flow.mk): a second routing run with the trunk held
 # in one session stopped with DRT-0053 (flow/route_retry.tcl). Round 1 reads
 # the last ECO pass's database (ECO_LAST) and the later rounds the database
@@ -32,8 +32,10 @@ set block [ord::get_db_block]
 # passed the flag. As there, the trunk is routed globally at single width, with
 # 40 congestion iterations, and gets its rule back for detailed routing (in r17
 # the rounds' global routes dropped the rule on four trunk nets, GRT-0273). A
-# round's own reroute can break the rule on other nets, so up to three rounds
-# run, and the database is written after each one. If a round fails, the
+# round's own reroute can break the rule on other nets, so up to five rounds
+# run, and the database is written after each one. (r25: three rounds left 4
+# nets and 2 router violations at held trunk stubs; a fourth, by hand, left 1
+# net and no violation.) If a round fails, the
 # database of the round before stands and the stage says so; sign-off's
 # antenna check judges the result. The first run of this stage on r21 stopped
 # with DRT-1231 at a pin next to a new diode; the router now gets past such

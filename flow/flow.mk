@@ -123,7 +123,7 @@ route-extract: route
 eco: route-extract
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco $(FLOW_RESULTS)/8_2_eco.odb \
-	    $(FLOW_RESULTS)/8_route.odb $(FLOW_RESULTS)/8_route.spef flow/eco_hold.tcl flow/eco.tcl flow/eco_leaves.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    $(FLOW_RESULTS)/8_route.odb $(FLOW_RESULTS)/8_route.spef flow/eco_hold.tcl flow/eco.tcl flow/eco_leaves.tcl flow/eco_ties.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
 	    bash -c 'set -e; rm -f $(FLOW_RESULTS)/8_2_eco_hold_ff.odb $(FLOW_RESULTS)/8_2_eco_hold_ff.txt; \
 	        $(OPENROAD_RUN) flow/eco_hold.tcl; \
 	        openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl; \
@@ -136,7 +136,7 @@ eco: route-extract
 eco2: eco
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco2 $(FLOW_RESULTS)/8_2_eco2.odb \
-	    $(FLOW_RESULTS)/8_2_eco.odb $(FLOW_RESULTS)/8_2_eco.spef flow/eco_hold.tcl flow/eco.tcl flow/eco_leaves.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    $(FLOW_RESULTS)/8_2_eco.odb $(FLOW_RESULTS)/8_2_eco.spef flow/eco_hold.tcl flow/eco.tcl flow/eco_leaves.tcl flow/eco_ties.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
 	    bash -c 'set -e; export ECO_IN=8_2_eco ECO_OUT=8_2_eco2 ECO_TAG=eco2 ECO_FREE_DRC=eco_drc.rpt; \
 	        rm -f $(FLOW_RESULTS)/8_2_eco2_hold_ff.odb $(FLOW_RESULTS)/8_2_eco2_hold_ff.txt; \
 	        $(OPENROAD_RUN) flow/eco_hold.tcl; \
@@ -163,7 +163,7 @@ eco-antenna: $(if $(filter 1,$(ECO_PASSES)),eco,eco2)
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS) input=$(ECO_LAST)" $(RUN_STAGE) eco_antenna $(FLOW_RESULTS)/8_3_antenna.odb \
 	    $(FLOW_RESULTS)/$(ECO_LAST).odb flow/eco_antenna.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/settings.tcl -- \
 	    bash -c 'set -e; rm -f $(FLOW_RESULTS)/8_3_antenna.done; \
-	        for round in 1 2 3; do \
+	        for round in 1 2 3 4 5; do \
 	            ANTENNA_ROUND=$$round ECO_DRC=$(ECO_LAST_TAG)_drc.rpt openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_antenna.tcl; \
 	            [ ! -e $(FLOW_RESULTS)/8_3_antenna.done ] || break; \
 	        done'
