@@ -68,6 +68,10 @@ proc split_slow_leaves {max_slew tag} {
         [$clone findITerm GCLK] connect $clone_net
         move_sinks $moved $clone_net
         place_at $clone {*}[centroid $moved]
+        # The gate moves to the registers that it keeps: left where it stood,
+        # r25's split gate drove its 2 remaining flops, 58 um away, through
+        # 68 fF of routed wire (216 ps at tt, worse than before the split).
+        place_at $gate {*}[centroid $kept]
         puts [format "%s: %s split, %d registers, worst clock-pin slew %.3f ns at ss; %s takes %d" \
             $tag [$gate getName] [llength $sinks] $worst $name [llength $moved]]
         lappend changed $gate $clone
