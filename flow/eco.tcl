@@ -193,6 +193,9 @@ global_route -end_incremental -allow_congestion
 if {[info exists ::env(ECO_FREE_DRC)]} {
     free_reported_trunk $report_dir/$::env(ECO_FREE_DRC) $tag
 }
+if {$eco_in eq "8_route"} {
+    free_trunk_alone_in_report $report_dir/route_drc.rpt $tag
+}
 free_trunk_conflicts $tag
 
 # detailed routing, past pins without an access point, then again for nets

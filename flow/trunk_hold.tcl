@@ -189,6 +189,36 @@ proc free_reported_trunk {drc_report tag} {
     return [llength $found]
 }
 
+# Trunk nets that a routing report names alone in a violation, a spacing or
+# notch fault within the net's own wire. The router does not look at a held
+# net's own shapes, so such a fault from the bounded first route stood through
+# every held run: r25's sign-off found 5 routing markers, all on the three
+# trunk nets that the first route's report names so (clktap_3_4_clk,
+# clktree_1_9_clk and clktree_1_13_clk; a fourth, clktap_1_6_clk, had been
+# freed for a conflict).
+proc trunk_nets_alone_in_report {drc_report names} {
+    if {![file exists $drc_report]} { error "trunk_nets_alone_in_report: $drc_report is missing" }
+    set channel [open $drc_report]
+    set found {}
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^\s*srcs:\s+net:(\S+)\s*$} $line -> net]} continue
+        set net [string map {\\ ""} $net]
+        if {$net in $names && $net ni $found} { lappend found $net }
+    }
+    close $channel
+    return $found
+}
+
+proc free_trunk_alone_in_report {drc_report tag} {
+    set block [ord::get_db_block]
+    set found [trunk_nets_alone_in_report $drc_report [trunk_to_hold]]
+    foreach name $found {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    puts "$tag: [llength $found] trunk nets alone in a violation of $drc_report freed for routing: $found"
+    return [llength $found]
+}
+
 # Trunk nets whose wires short or come closer than the layer's minimum spacing
 # to another trunk net's wires or to the supply's special wires. The router
 # reports no violation between two held nets, or between a held net and the

@@ -4,9 +4,11 @@
 # a bad input (a wire written on a held net; a trunk wire that changed).
 # The router's violation report is read for held trunk nets: a report that
 # names some (TRUNK_PROBE_DRC, such as r24's ECO report) must give them, and a
-# report of signal nets only must give none.
+# report of signal nets only must give none. A trunk net named alone in a
+# violation (a fault within its own wire) must be found, and one named with
+# another net must not.
 # Run with: TRUNK_PROBE_DB=DB TRUNK_PROBE_DRC=REPORT openroad -no_init -exit scripts/trunk_hold_probe.tcl
-# Exits 1 if any of the six cases gives the wrong answer.
+# Exits 1 if any case gives the wrong answer.
 
 source flow/trunk_hold.tcl
 read_db $::env(TRUNK_PROBE_DB)
@@ -84,5 +86,20 @@ close $signal_only
 verdict "trunk nets named in a report of signal nets" none \
     [expr {[llength [trunk_nets_in_report $signal_report $names]] ? "some" : "none"}]
 file delete $signal_report
+
+# 6. and 7. trunk nets alone in a violation (own-wire faults)
+lassign $names alone paired
+set mixed [file tempfile mixed_report]
+puts $mixed "violation type: Metal Spacing\n\tsrcs: net:$alone\n\tbbox = (1.0 2.0) - (1.1 2.1) on Layer met3"
+puts $mixed "violation type: Metal Spacing\n\tsrcs: net:$paired net:net1190\n\tbbox = (1.0 2.0) - (1.1 2.1) on Layer met1"
+close $mixed
+verdict "trunk nets alone in a violation, one alone and one paired" $alone \
+    [trunk_nets_alone_in_report $mixed_report $names]
+set paired_only [file tempfile paired_report]
+puts $paired_only "violation type: Metal Spacing\n\tsrcs: net:$paired net:net1190\n\tbbox = (1.0 2.0) - (1.1 2.1) on Layer met1"
+close $paired_only
+verdict "trunk nets alone in a report of paired violations" {} \
+    [trunk_nets_alone_in_report $paired_report $names]
+file delete $mixed_report $paired_report
 
 exit [expr {$wrong ? 1 : 0}]

@@ -230,14 +230,14 @@ clone.
 | `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco-antenna finish gds`; `ECO_PASSES=1` leaves out `eco2` |
 | `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, the routed database written as soon as the router returns; then every net checked for opens from the database's geometry (`flow/net_opens.tcl`): trunk runs that the router wrote as zero-length paths are written again, a net still open is routed again, and the stage fails if one stays open (since r23); then extraction and its report. Every detailed routing run holds the routed clock trunk (`flow/trunk_hold.tcl`, since r24), after freeing trunk nets that short or crowd each other or the supply. In the chain to GDS since r17 |
 | `make eco2` | the same repair again on the first pass's own extraction (`8_2_eco2.odb`), after freeing the trunk nets that the first pass's last router violations name; added in r23, stopped in r24 by a second held run in one session (since fixed), not yet completed |
-| `make eco-antenna` | antenna repair on the last ECO pass's routed database: up to three rounds of diodes and incremental detailed routing, each round a process of its own that first frees the trunk nets of the last run's violations and of trunk conflicts, the database written after each (`8_3_antenna.odb`); a stage of its own since r21 |
+| `make eco-antenna` | antenna repair on the last ECO pass's routed database: up to five rounds of diodes and incremental detailed routing (three until r25), each round a process of its own that first frees the trunk nets of the last run's violations and of trunk conflicts, the database written after each (`8_3_antenna.odb`); a stage of its own since r21 |
 | `make handoff` | GDS, abstract LEF with met1 to met4 blocked, Liberty (derated) and SPEF at ss, tt and ff (one session a corner), netlists with and without supply pins, and the SDC of each mode in `build/handoff`; not yet run on a routed database of HEAD |
 | `make clock-report` | insertion delay and skew over every sink at ss and tt, and the trunk's wiring by layer and width |
 | `make scan-check` | scan shift simulation of the gate netlist through all eight chains |
 | `make scan-capture` | scan capture simulation of the routed netlist against the synthesized one, and of a copy with one gate enable tied low, which must fail |
 | `make reset-xcheck` | four-state Icarus simulation: no control output unknown after each reset |
 | `make grt-headroom` | global route of the database after hold repair with met3 and met4 adjusted by 0.15 and 0.10; fails on overflow. It judges a placement before detailed routing: r21 routed clean globally at full capacity, and its detailed route detoured in the region that this route shows congested |
-| `scripts/trunk_hold_probe.tcl` | holds and releases the trunk of a routed database without the router and checks that wires and guides come back unchanged and that each guard fails on a bad input (`TRUNK_PROBE_DB`, `TRUNK_PROBE_DRC`) |
+| `scripts/trunk_hold_probe.tcl` | holds and releases the trunk of a routed database without the router and checks that wires and guides come back unchanged, that each guard fails on a bad input, and that the report readers find trunk nets named in violations and named alone in them (`TRUNK_PROBE_DB`, `TRUNK_PROBE_DRC`) |
 | `scripts/trunk_guide_flags.tcl` | copies the first route's trunk guide flags onto a database whose trunk guides lost them (r24's ECO database, made before the fix) |
 | `scripts/congestion_summary.py REPORT` | where a global route's overflow lies: by 500 x 250 um tile, on edges without capacity (over macros), and by unit of the nets on congested edges; for the congestion reports of `make grt-headroom` and `make grt` |
 | `make bench`, `make cases` | own quick bench runner; vectors from the model |
