@@ -80,6 +80,10 @@ r23  lost trunk runs rewritten   ECO (max RC)   -0.328  -0.75     +0.102   -    
 r23  side sign-off, final db     sign-off       -0.333  -0.76     -0.0003  -         0       847,947
 r24  ECO, trunk held, 64 passes  ECO (max RC)   -0.226  -0.47     +0.117   -         3       847,947
 r24  side sign-off, ECO db       sign-off       -0.231  -0.48     +0.007   -         -       847,947
+r25  ECO pass 1, conflicts free  ECO (max RC)   -0.215  -0.45     +0.120   -         3       847,947
+r25  ECO 2, hold at ff, leaves   ECO2 (max RC)  +0.046  0         +0.062   -         0       847,947
+r25  antenna stage, 3 rounds     antenna        -       -         -        -         2       847,947
+r25  round 4 by hand, sign-off   sign-off       +0.014  0         +0.035   -         5       847,947
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -149,3 +153,12 @@ database (no antenna round), not recorded: hold +0.007 ns is the least over
 all corners and modes; LVS finds 8 shorts and the routing and DRC checks 24
 spacing markers, all on trunk wires of the bounded first route that the hold
 kept, so its DRC column stays empty.
+
+r25 (``runs/r25_eco_passes.rst``) runs both ECO passes, the antenna stage
+(three rounds) and a fourth antenna round by hand from the same first route,
+with the trunk held and trunk conflicts freed. Its ECO rows are on each
+pass's own extraction. Its sign-off row is a side run (``--only antenna, lvs,
+routing, drc, parasitics, slack, electrical, clocks``, not recorded) on the
+fourth round's database: setup and hold are the least over both modes and
+all three corners, and the DRC column counts the routing check's 5 spacing
+markers, each within one trunk net's own wire.

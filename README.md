@@ -113,7 +113,23 @@ antenna repair had written wires from the global route onto a freed trunk
 net, which the hold kept (LVS: 4 shorts), so trunk nets are now freed after
 the repair. A second round with that, run by hand, left 4 antenna nets, no
 open net and no trunk conflict by the flow's own checks, with 4 met1 spacing
-markers at two held trunk stubs; it has no sign-off run. The open items are
+markers at two held trunk stubs; it has no sign-off run.
+
+r25 (`runs/r25_eco_passes.rst`) ran both ECO passes, the antenna stage and a
+fourth antenna round by hand from the same first route, with trunk conflicts
+freed, hold repaired at ff ahead of each pass and the slowest clock leaves
+split. The second ECO pass was the first to complete: 0 router violations, 0
+open nets, setup +0.046 ns and hold +0.062 ns at ss on its own extraction. A
+side sign-off run after the fourth round (not recorded; `--only` antenna, lvs,
+routing, drc, parasitics, slack, electrical, clocks) found **LVS clean** and
+**setup and hold met in both modes at ss, tt and ff** (+0.014 ns and
++0.035 ns), with 1 antenna net (an SRAM tie net that runs 990 um), 5 routing
+and DRC spacing markers, each inside one trunk net's own wire, 3 clock pins at
+up to 216.2 ps at tt, and 277 pins over the slew limit at ss. The flow now gives
+far SRAM pins their own tie cell, frees trunk nets that the first route names
+alone in a violation, and places a split leaf gate among the registers that it
+keeps; no run has taken these through yet. r25's databases were lost when the
+machine was replaced, so the layout picture is still r24's. The open items are
 in `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
@@ -156,24 +172,24 @@ sign-off ceiling is 250,000 cells.
 | global route with met3 and met4 held to 0.15 and 0.10 (`make grt-headroom`) | 0 | 280 edges with the hub blockage, open (r21: 854; routability-driven placement: 1,157) | r22 trial blk |
 | setup / hold on global-route parasitics, ss | 0 | +0.055 ns / +0.127 ns after the repair at global routing and the trunk's reroute (r20: +0.082 / +0.090 ns; r16: -0.316 / +0.016 ns) | r22, HEAD's flow |
 | clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | ss: skew 1.079 ns, insertion 2.985 to 4.064 ns, open; tt: skew 0.619 ns, insertion 1.619 to 2.238 ns | `scripts/clock_latency.tcl` on the hand-off SPEF (r16) |
-| detailed route on met1 to met4 | clean | trunk held: 3 violations after 64 ECO passes (1 h 01 min on 8 threads), 0 open nets; the side sign-off run's routing check finds 30 markers, all on held trunk wires of the bounded first route, now freed by the flow before each held run, not yet rerun, open | r24, HEAD's design (r23: 0 violations but 87 trunk nets written open; r16: 5,325 violations after 5 bounded passes) |
-| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | -0.226 / +0.117 ns, open (+0.071 / +0.115 ns before rerouting); 433 pins over slew, 12 over capacitance, worst slew 3.43 ns; the second pass has not completed (r23: -0.328 / +0.102 ns) | r24 ECO stage report |
-| antennas | clean | 19 nets after one antenna round with the trunk held (409 before it; 0 open nets, no trunk net broken), open; a second round not judged (r23: 410, no round finished; r16: 345) | side sign-off run on r24's round-1 database (not recorded) |
-| clock trunk on met3 and met4 at double width | all of it | 124 nets, 100.4 mm: 93.4% on met3 and met4, 1.5% on met1 and 5.1% on met2 (229 segments over 5 um, most 5 to 16 um at the tap buffers' pins), core_clk without the rule, open (r23: 21.6% on met1 and met2; r16: 7.6% on 104 nets) | `runs/r24_clock_trunk.rpt` (ECO database) |
+| detailed route on met1 to met4 | clean | 0 router violations and 0 open nets after the second ECO pass; after the fourth antenna round the sign-off routing check finds 5 spacing markers, each inside the wire of one held trunk net that the first route left so (`clktap_3_4_clk`, `clktree_1_9_clk`, `clktree_1_13_clk`), which the first ECO pass now frees, not yet rerun, open | r25, HEAD's design (r24: 3 violations and 30 sign-off markers on held trunk wires; r16: 5,325 violations after 5 bounded passes) |
+| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | second pass +0.046 / +0.062 ns (first pass -0.215 / +0.120 ns); 278 pins over slew in the flow's own report | r25 ECO stage reports (r24: -0.226 / +0.117 ns, 433 pins over slew) |
+| antennas | clean | 1 net after the stage's three rounds and a fourth by hand (403, 17, 3 and 4 before each round; 0 open nets, no trunk net broken): the SRAM tie net `u_chol_bank0/_07_`, 990 um from `csb1` to the write-mask pins, which the ECO now splits onto tie cells of their own, not yet rerun, open | side sign-off run on r25's round-4 database (not recorded; r24: 19 after one round; r16: 345) |
+| clock trunk on met3 and met4 at double width | all of it | 124 nets, 101.1 mm: 88.8% on met3 and met4, 3.7% on met1 and 7.6% on met2 (525 segments over 5 um, most at the tap buffers' pins and on trunk nets that the ECO freed and rerouted), core_clk without the rule, open (r24: 6.6% on met1 and met2; r23: 21.6%) | `runs/r25_clock_trunk.rpt` (after the third antenna round) |
 | scan shift through all 8 chains, routed netlist | pass | SCAN PASS | `make scan-check` (r16) |
 | scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r16 netlist: CAPTURE PASS (0 mismatches, 128 masked, 3,257 flops changed by the capture) in 476 s, mutant CAPTURE FAIL (11 mismatches) in 506 s, with the logic held at X during shift; before that both stopped at the 900 s limit | `make scan-capture` at commit `13931b0` (r16) |
 | scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 2,005 flops (16,040), 1 lockup latch | stitch stage and floorplan and scan check (r16) |
 | four-state reset check | no unknown control output | PASS | `make reset-xcheck` (r16) |
-| setup / hold on extracted parasitics, func | 0 | ss -0.359 / -0.031 ns, open; tt +3.371 / +0.022 ns; ff +4.253 / +0.007 ns | sign-off (r16) |
+| setup / hold on extracted parasitics, func | 0 | ss -0.359 / -0.031 ns, open; tt +3.371 / +0.022 ns; ff +4.253 / +0.007 ns (r25 side run: met in both modes at every corner, least +0.014 / +0.035 ns) | sign-off (r16) |
 | setup / hold on extracted parasitics, scan | 0 | ss +6.019 / -0.034 ns, open; tt +7.940 / +0.022 ns; ff +8.671 / +0.007 ns | sign-off (r16) |
-| slew and capacitance, port buffers | 0.75 ns, Liberty; a buffer at each port | 2,829 pins over the slew limit at ss (101 at tt, 7 at ff), 11 over capacitance; 91 ports without a buffer; no repair after routing, open | sign-off (r16) |
-| clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns core, 0.75 ns cfg | up to 184.7 ps on 613 of 16,045 pins, open; skew at ss 0.429 ns core, 0.384 ns cfg | sign-off (r16) |
+| slew and capacitance, port buffers | 0.75 ns, Liberty; a buffer at each port | r25: 277 pins over the slew limit at ss (worst 1.65 ns, `u_lanes/_33628_/A2`), 36 at tt, 1 over capacitance at ss (154.4 fF against 137.3 fF); ports buffered; routed detours in the congested top of the centre column that the second pass's repair meets again after its reroute, open (r24: 436 at ss; r16: 2,829) | side sign-off run on r25 (not recorded) |
+| clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns core, 0.75 ns cfg | r25: up to 216.2 ps on 3 pins (the two flops that a split leaf gate kept, 58 um away), open; port-register skew passes (r24: 177.5 ps on 12 pins; r16: 184.7 ps on 613) | side sign-off run on r25 (not recorded) |
 | macros, sdc, exceptions, corners, parasitics, crossings, structure, placement, grid, gate-level simulation (24 runs), equivalence, RTL against the final netlist | pass | PASS | sign-off (r16) |
 | constrained endpoints | none free | PASS: the 97 scan data inputs of r07 are timed | sign-off (r16) |
-| DRC, LVS | clean | r24: 24 spacing markers (m2.2, m3.2, m4.2) and 8 shorts, all on held trunk wires of the bounded first route, open; r23: DRC clean (density not checked) and LVS clean, in side sign-off runs, not recorded (r16: 1,443 DRC markers and 437 shorts from the bounded route) | side sign-off runs (r24, r23) |
+| DRC, LVS | clean | r25 after the fourth antenna round: LVS clean; DRC 2 m2.2 and 3 m3.2 markers inside the wires of the three trunk nets of the routing row, open (density not checked); r24: 24 markers and 8 shorts on held trunk wires | side sign-off run on r25 (not recorded) |
 | full sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; drc and constrained (a stale pending row) failed; routing, antenna, lvs, slack, clocks and electrical open | `signoff run` with `--record` (r16) |
 | sign-off verdict, side run on r23's final database (not recorded) | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, drc and lvs fail only on their pending rows, which are now removed; record differs from r16's recorded figures (cell area, wire length, power, excepted endpoints); antenna (410 nets), slack, clocks and electrical open | `signoff run -j 10` on r23 (signoff 1.6d) |
-| side run on r24's database after one antenna round (not recorded; `--only` antenna, lvs, routing, drc, parasitics, slack, electrical, clocks) | PASS | antenna 19 nets; LVS 4 shorts on trunk nets; setup -0.248 ns at ss, hold -0.020 ns at ff on one scan shift input; 436 pins over slew at ss; clock-pin slew 176.6 ps at tt on 12 pins; parasitics PASS | `signoff run -j 7 --only ...` on r24 round 1 (signoff 1.6d) |
+| side run on r25's database after the fourth antenna round (not recorded; `--only` antenna, lvs, routing, drc, parasitics, slack, electrical, clocks) | PASS | parasitics PASS; LVS clean and setup and hold met at every corner and mode (+0.014 / +0.035 ns), failed only on stale pending rows, now removed; antenna 1 net, routing 5 and DRC 5 markers, clocks 3 pins, electrical 277 pins at ss | `signoff run -j 6 --only ...` on r25 round 4 (signoff 1.6d) |
 | sign-off verdict, side run on r24's ECO database (not recorded) | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, drc and lvs fail on held trunk wires; record differs from r16's recorded figures; antenna (409 nets), slack (setup -0.231 ns at ss, hold passes everywhere), clocks (177.5 ps on 12 pins at tt) and electrical (434 pins at ss) open | `signoff run -j 6` on r24 (signoff 1.6d) |
 | power, IR drop | 8 mW a macro; 3% | 164.0 mW (workload, tt); 0.27% on VPWR and VGND | sign-off (r16) |
 
@@ -229,7 +245,7 @@ clone.
 | `make signoff` | the level from a clean checkout to GDS and the hand-off views, then `signoff run` into `build/signoff-full` and the project's own checks (clock reports, floorplan and scan check, scan shift, scan capture, four-state reset check); each runs even when one before it fails |
 | `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco-antenna finish gds`; `ECO_PASSES=1` leaves out `eco2` |
 | `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, the routed database written as soon as the router returns; then every net checked for opens from the database's geometry (`flow/net_opens.tcl`): trunk runs that the router wrote as zero-length paths are written again, a net still open is routed again, and the stage fails if one stays open (since r23); then extraction and its report. Every detailed routing run holds the routed clock trunk (`flow/trunk_hold.tcl`, since r24), after freeing trunk nets that short or crowd each other or the supply. In the chain to GDS since r17 |
-| `make eco2` | the same repair again on the first pass's own extraction (`8_2_eco2.odb`), after freeing the trunk nets that the first pass's last router violations name; added in r23, stopped in r24 by a second held run in one session (since fixed), not yet completed |
+| `make eco2` | the same repair again on the first pass's own extraction (`8_2_eco2.odb`), after freeing the trunk nets that the first pass's last router violations name; added in r23, first completed in r25 |
 | `make eco-antenna` | antenna repair on the last ECO pass's routed database: up to five rounds of diodes and incremental detailed routing (three until r25), each round a process of its own that first frees the trunk nets of the last run's violations and of trunk conflicts, the database written after each (`8_3_antenna.odb`); a stage of its own since r21 |
 | `make handoff` | GDS, abstract LEF with met1 to met4 blocked, Liberty (derated) and SPEF at ss, tt and ff (one session a corner), netlists with and without supply pins, and the SDC of each mode in `build/handoff`; not yet run on a routed database of HEAD |
 | `make clock-report` | insertion delay and skew over every sink at ss and tt, and the trunk's wiring by layer and width |
