@@ -161,7 +161,7 @@ sign-off ceiling is 250,000 cells.
 | slot cycles, 16 codes, W = 32, one pass, 4 lanes | 40,000 | 37,709 (workload), 37,710 (latency) | bench `+test=workload`, `+test=latency` |
 | bench, design, lock (sign-off) | pass | PASS: 15 runs, and the extra runs `latency`, `crossing_reset`, `port_reset` and `pair_stall` | sign-off (r16, RTL of HEAD) |
 | own bench, with the random-start runs (`--x-initial-edge`) | pass | 19 of 19 PASS; random start with seeds 1 to 40 for each reset PASS | `make bench`, RTL of HEAD |
-| mutants (sign-off) | 70% of control | 28 of 30, 14 of 20 in control logic (70%, by the design's own bench alone, which is what counts at a release); the six control survivors change no output in any cycle of any run | sign-off (r16, RTL of HEAD) |
+| mutants (sign-off) | 70% of control | 28 of 30, 15 of 20 in control logic (75%, by the design's own bench alone, which is what counts at a release). The seven survivors (9, 29, 92, 99, 106, 107, 108) change no output in any cycle of any run, and no functional-mode input can make them do so. Each moves SRAM pins or read registers in cycles where no unit samples them, makes a lane write its last file word again, which every phase reloads before reading, or drops the clear of the symbol-output row count, which is already zero whenever a pair starts | sign-off `--only mutants` (RTL of HEAD) |
 | line and branch coverage | 90% | 99.25% lines, 98.54% branches | sign-off (r16, RTL of HEAD) |
 | soft-symbol error against exact MMSE | -20 dB | -26.3 dB (workload); -9.3 dB (echo), -9.6 dB (strong late echo), -14.7 dB (16 codes on separate channels), open | `model/accuracy.py`; remedies in `runs/r08_steady_state.rst` |
 | cells | ceiling 250,000 | 128,051 (122,960 logic, 16,044 flops, 311 clock gates) | synthesis of HEAD's RTL (r19) |
