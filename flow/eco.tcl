@@ -101,7 +101,16 @@ puts "$tag: ports meeting logic directly: [llength $before] before, [llength $af
 if {[llength $after]} { fail "ports still meet logic directly: $after" }
 
 # Sign-off reads the same maximum-RC extraction at ss, so the margins are small.
+# Buffers that the repair adds drive nets that the extraction does not hold
+# yet, so it sizes them for no wire: r26's first pass added clkbuf_1 and
+# clkbuf_2 cells whose routed nets ran 250 to 930 um, at up to 3.3 ns of slew.
+# The weakest buffers are left out of this repair.
+set weak_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+set_dont_use $weak_buffers
 repair_design -slew_margin 5 -cap_margin 5
+# what the repair leaves over a limit (flow/eco_upsize.tcl)
+source flow/eco_upsize.tcl
+upsize_electrical_drivers 4 $weak_buffers $tag
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 report_timing_summary "$tag after repair, before routing" $report_dir/${tag}_timing.rpt

@@ -40,7 +40,7 @@ ROUTE_ITERATIONS ?= 64
 ECO_ITERATIONS ?= 64
 AFTER_PLACE_TCL = $(STAGE_TCL) flow/timing.tcl $(SDC_FILES) $(GRADE_VIEWS)
 
-.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco-antenna finish gds flow check-floorplan handoff clock-report
+.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco3 eco-antenna finish gds flow check-floorplan handoff clock-report
 
 grade:
 	@$(RUN_STAGE) grade build/grade/grade.sdc scripts/grade_settings.py $(KIT_VIEWS) -- \
@@ -123,7 +123,7 @@ route-extract: route
 eco: route-extract
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco $(FLOW_RESULTS)/8_2_eco.odb \
-	    $(FLOW_RESULTS)/8_route.odb $(FLOW_RESULTS)/8_route.spef flow/eco_hold.tcl flow/eco.tcl flow/eco_leaves.tcl flow/eco_ties.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    $(FLOW_RESULTS)/8_route.odb $(FLOW_RESULTS)/8_route.spef flow/eco_hold.tcl flow/eco.tcl flow/eco_leaves.tcl flow/eco_ties.tcl flow/eco_upsize.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
 	    bash -c 'set -e; rm -f $(FLOW_RESULTS)/8_2_eco_hold_ff.odb $(FLOW_RESULTS)/8_2_eco_hold_ff.txt; \
 	        $(OPENROAD_RUN) flow/eco_hold.tcl; \
 	        openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl; \
@@ -136,7 +136,7 @@ eco: route-extract
 eco2: eco
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco2 $(FLOW_RESULTS)/8_2_eco2.odb \
-	    $(FLOW_RESULTS)/8_2_eco.odb $(FLOW_RESULTS)/8_2_eco.spef flow/eco_hold.tcl flow/eco.tcl flow/eco_leaves.tcl flow/eco_ties.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    $(FLOW_RESULTS)/8_2_eco.odb $(FLOW_RESULTS)/8_2_eco.spef flow/eco_hold.tcl flow/eco.tcl flow/eco_leaves.tcl flow/eco_ties.tcl flow/eco_upsize.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
 	    bash -c 'set -e; export ECO_IN=8_2_eco ECO_OUT=8_2_eco2 ECO_TAG=eco2 ECO_FREE_DRC=eco_drc.rpt; \
 	        rm -f $(FLOW_RESULTS)/8_2_eco2_hold_ff.odb $(FLOW_RESULTS)/8_2_eco2_hold_ff.txt; \
 	        $(OPENROAD_RUN) flow/eco_hold.tcl; \
@@ -146,6 +146,21 @@ eco2: eco
 	        $(OPENROAD_RUN) flow/eco_report.tcl'
 	@grep -sh "^eco2" $(FLOW_BUILD)/reports/eco2_timing.rpt | tail -2 || true
 
+# The third pass repairs on the second pass's own extraction. Its repair and
+# reroute are small, so it leaves few new detours (runs/r26_clean_build.rst).
+eco3: eco2
+	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
+	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco3 $(FLOW_RESULTS)/8_2_eco3.odb \
+	    $(FLOW_RESULTS)/8_2_eco2.odb $(FLOW_RESULTS)/8_2_eco2.spef flow/eco_hold.tcl flow/eco.tcl flow/eco_leaves.tcl flow/eco_ties.tcl flow/eco_upsize.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    bash -c 'set -e; export ECO_IN=8_2_eco2 ECO_OUT=8_2_eco3 ECO_TAG=eco3 ECO_FREE_DRC=eco2_drc.rpt; \
+	        rm -f $(FLOW_RESULTS)/8_2_eco3_hold_ff.odb $(FLOW_RESULTS)/8_2_eco3_hold_ff.txt; \
+	        $(OPENROAD_RUN) flow/eco_hold.tcl; \
+	        openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl; \
+	        rm -f $(FLOW_RESULTS)/8_2_eco3_hold_ff.odb; \
+	        EXTRACT_STAGE=8_2_eco3 $(OPENROAD_RUN) flow/extract.tcl; \
+	        $(OPENROAD_RUN) flow/eco_report.tcl'
+	@grep -sh "^eco3" $(FLOW_BUILD)/reports/eco3_timing.rpt | tail -2 || true
+
 # The ECO stage repairs on the routed database. Its detailed routing keeps the
 # routed nets' wires and routes only what changed and what is left in
 # violation: on r16's routed database, with a few nets' wires removed, the
@@ -153,12 +168,12 @@ eco2: eco
 # from global routing (runs/r17_eco_pass.rst).
 # Antenna repair after routing, as a stage of its own, so that a change to it
 # keeps the ECO's routing.
-# ECO_PASSES = 1 leaves out the second pass (the antenna stage then reads the
-# first pass's database).
-ECO_PASSES ?= 2
-ECO_LAST = $(if $(filter 1,$(ECO_PASSES)),8_2_eco,8_2_eco2)
-ECO_LAST_TAG = $(if $(filter 1,$(ECO_PASSES)),eco,eco2)
-eco-antenna: $(if $(filter 1,$(ECO_PASSES)),eco,eco2)
+# ECO_PASSES = 1 or 2 leaves out the later passes (the antenna stage then reads
+# the last pass's database).
+ECO_PASSES ?= 3
+ECO_LAST_TAG = $(word $(ECO_PASSES),eco eco2 eco3)
+ECO_LAST = $(word $(ECO_PASSES),8_2_eco 8_2_eco2 8_2_eco3)
+eco-antenna: $(ECO_LAST_TAG)
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_LAST=$(ECO_LAST) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS) input=$(ECO_LAST)" $(RUN_STAGE) eco_antenna $(FLOW_RESULTS)/8_3_antenna.odb \
 	    $(FLOW_RESULTS)/$(ECO_LAST).odb flow/eco_antenna.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/settings.tcl -- \

@@ -243,10 +243,11 @@ clone.
 | target | what it does |
 |---|---|
 | `make signoff` | the level from a clean checkout to GDS and the hand-off views, then `signoff run` into `build/signoff-full` and the project's own checks (clock reports, floorplan and scan check, scan shift, scan capture, four-state reset check); each runs even when one before it fails |
-| `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco-antenna finish gds`; `ECO_PASSES=1` leaves out `eco2` |
-| `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, the routed database written as soon as the router returns; then every net checked for opens from the database's geometry (`flow/net_opens.tcl`): trunk runs that the router wrote as zero-length paths are written again, a net still open is routed again, and the stage fails if one stays open (since r23); then extraction and its report. Every detailed routing run holds the routed clock trunk (`flow/trunk_hold.tcl`, since r24), after freeing trunk nets that short or crowd each other or the supply. In the chain to GDS since r17 |
+| `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco3 eco-antenna finish gds`; `ECO_PASSES=1` or `2` leaves out the later ECO passes |
+| `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, the routed database written as soon as the router returns; then every net checked for opens from the database's geometry (`flow/net_opens.tcl`): trunk runs that the router wrote as zero-length paths are written again, a net still open is routed again, and the stage fails if one stays open (since r23); then extraction and its report. The repair leaves the weakest buffers out and sizes up, for up to four rounds, the driver of every pin that it leaves over the slew or capacitance limit (`flow/eco_upsize.tcl`, since r26). Every detailed routing run holds the routed clock trunk (`flow/trunk_hold.tcl`, since r24), after freeing trunk nets that short or crowd each other or the supply. In the chain to GDS since r17 |
 | `make eco2` | the same repair again on the first pass's own extraction (`8_2_eco2.odb`), after freeing the trunk nets that the first pass's last router violations name; added in r23, first completed in r25 |
-| `make eco-antenna` | antenna repair on the last ECO pass's routed database: up to five rounds of diodes and incremental detailed routing (three until r25), each round a process of its own that first frees the trunk nets of the last run's violations and of trunk conflicts, the database written after each (`8_3_antenna.odb`); a stage of its own since r21 |
+| `make eco3` | the same repair a third time, on the second pass's own extraction (`8_2_eco3.odb`); its repair and reroute are small, so few nets come out of it detoured (in r26's trial on the second pass's database, 291 pins over slew or capacitance fell to 48 and setup went from -0.461 to +0.212 ns at ss); in the chain since r26 |
+| `make eco-antenna` | antenna repair on the last ECO pass's routed database (`ECO_PASSES`, three by default): up to five rounds of diodes and incremental detailed routing (three until r25), each round a process of its own that first frees the trunk nets of the last run's violations and of trunk conflicts, the database written after each (`8_3_antenna.odb`); a stage of its own since r21 |
 | `make handoff` | GDS, abstract LEF with met1 to met4 blocked, Liberty (derated) and SPEF at ss, tt and ff (one session a corner), netlists with and without supply pins, and the SDC of each mode in `build/handoff`; not yet run on a routed database of HEAD |
 | `make clock-report` | insertion delay and skew over every sink at ss and tt, and the trunk's wiring by layer and width |
 | `make scan-check` | scan shift simulation of the gate netlist through all eight chains |
