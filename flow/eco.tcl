@@ -111,6 +111,7 @@ repair_design -slew_margin 5 -cap_margin 5
 # what the repair leaves over a limit (flow/eco_upsize.tcl)
 source flow/eco_upsize.tcl
 upsize_electrical_drivers 4 $weak_buffers $tag
+buffer_strong_drivers $weak_buffers $tag
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 report_timing_summary "$tag after repair, before routing" $report_dir/${tag}_timing.rpt

@@ -82,3 +82,44 @@ proc upsize_electrical_drivers {rounds skipped tag} {
     puts "$tag: [llength [electrical_violations]] pins over the slew or capacitance limit after upsizing"
     return [lsort -unique $changed]
 }
+
+# A driver at its strongest size gets a buffer beside it that takes all of its
+# loads. In r26's third ECO pass the 48 pins left over a limit were on such
+# nets, which the reroute had laid over hundreds of microns (an o21ai_4 at
+# 1.61 ns), and repair_design, which splits wires by their placement, where
+# these nets are short, added nothing. Returns the new buffers.
+proc buffer_strong_drivers {skipped tag} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set drivers [dict create]
+    foreach name [electrical_violations] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || $pin eq "NULL"} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach other [get_pins -quiet -of_objects $net] {
+            if {[get_property $other direction] ne "output"} continue
+            set iterm [sta::sta_to_db_pin $other]
+            if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[stronger_master [[$inst getMaster] getName] $skipped] ne ""} continue
+            dict set drivers [$inst getName] $iterm
+        }
+    }
+    foreach inst [$block getInsts] { set before([$inst getName]) 1 }
+    dict for {name iterm} $drivers {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { set box [[$iterm getInst] getBBox]; set x [$box xMin]; set y [$box yMin] }
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [[$iterm getNet] getName] \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name eco_slew -net_name eco_slew_net
+    }
+    # insert_buffer adds the driver's hierarchy and a number to the names
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![info exists before([$inst getName])]} { lappend added $inst }
+    }
+    puts "$tag: [llength $added] drivers at their strongest size buffered, [llength [electrical_violations]] pins over the slew or capacitance limit left"
+    return $added
+}

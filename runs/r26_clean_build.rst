@@ -141,3 +141,10 @@ since it splits wires by their placement, where these nets are short. The flow
 now runs three passes (``make eco3``, ``ECO_PASSES`` 3 by default). In the
 committed flow every pass sizes up, so the passes before the third are not
 those of this trial; no run has gone through the three passes as committed.
+
+A driver at its strongest size now gets a ``buf_8`` beside it that takes
+all of its loads (``buffer_strong_drivers`` in ``flow/eco_upsize.tcl``). On
+the third pass's database and extraction, without routing, this buffers 12
+drivers after the upsizing. The extraction cannot show its effect before the
+nets are routed again, and no routed run has had it yet.
+
