@@ -148,3 +148,18 @@ the third pass's database and extraction, without routing, this buffers 12
 drivers after the upsizing. The extraction cannot show its effect before the
 nets are routed again, and no routed run has had it yet.
 
+
+Antenna rounds on the third pass (trial)
+========================================
+
+``flow/eco_antenna.tcl`` on the trial's third-pass database, 14 threads:
+
+- round 1 (about 30 minutes): 397 nets over the rule before it, 796 diodes,
+  103 trunk nets held, router **0 violations**, **0 open nets**, **19 nets**
+  over the rule after it. None of the 19 is an SRAM tie net: the 25 tie cells
+  that pass 1 added removed r25's last antenna net (``u_chol_bank0/_07_``).
+- round 2: 19 nets before it, 123 trunk nets held; it was stopped at its 40th
+  router pass (3 violations) so that a sign-off run could finish within the
+  session, and its database was not written.
+
+Finish and GDS ran on round 1's database.

@@ -84,6 +84,11 @@ r25  ECO pass 1, conflicts free  ECO (max RC)   -0.215  -0.45     +0.120   -    
 r25  ECO 2, hold at ff, leaves   ECO2 (max RC)  +0.046  0         +0.062   -         0       847,947
 r25  antenna stage, 3 rounds     antenna        -       -         -        -         2       847,947
 r25  round 4 by hand, sign-off   sign-off       +0.014  0         +0.035   -         5       847,947
+r26  empty build, HEAD's flow    global route   +0.055  0         +0.127   0         -       847,947
+r26  2 passes (0 and 1)          det. route 1   -       -         -        -         78,193  847,947
+r26  ECO pass 1                  ECO (max RC)   -0.239  -0.47     +0.052   -         3       847,947
+r26  ECO pass 2                  ECO2 (max RC)  -0.461  -0.63     +0.061   -         0       847,947
+r26  trial: pass 3, upsizing     ECO3 (max RC)  +0.212  0         +0.061   -         0       847,947
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized

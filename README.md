@@ -8,7 +8,7 @@ at ss, 1.60 V, 100 C with an aging derate. The design, its arithmetic and its
 floorplan are in `doc/specification.rst`; ports and registers are in
 `doc/interface.rst`.
 
-![Layout of r24 (HEAD's design) after the ECO stage, routed with the clock trunk held (picture from flow/finish.tcl)](runs/r24_layout.png)
+![Layout of r26 (HEAD's design) after a third ECO pass and one antenna round, routed with the clock trunk held (picture from flow/finish.tcl)](runs/r26_layout.png)
 
 ## Status
 
@@ -129,8 +129,19 @@ up to 216.2 ps at tt, and 277 pins over the slew limit at ss. The flow now gives
 far SRAM pins their own tie cell, frees trunk nets that the first route names
 alone in a violation, and places a split leaf gate among the registers that it
 keeps; no run has taken these through yet. r25's databases were lost when the
-machine was replaced, so the layout picture is still r24's. The open items are
-in `signoff/pending`. `LANES` is 4.
+machine was replaced.
+
+r26 (`runs/r26_clean_build.rst`) rebuilt HEAD's design from an empty build on
+the new machine and gave r22's figures again up to global routing. Its first
+two ECO passes ended with 0 router violations and 0 open nets, but the second
+missed setup by 0.461 ns at ss on its own extraction (a 17 um net that its
+reroute laid over 855 um) with 291 pins over the slew limit. The causes were
+buffers that the repair sized for no wire, drivers that `repair_design` left
+alone, and such detours. The ECO now leaves the weakest buffers out, sizes up
+what the repair leaves over a limit, and runs a third, smaller pass. That pass,
+tried on the second pass's database, ended with 0 router violations, setup
++0.212 ns and hold +0.061 ns at ss, and 48 pins over the limit.
+A side sign-off run on the trial database after one antenna round is recorded in `runs/r26_clean_build.rst`. The open items are in `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
 After it, an RTL change needs a reason from a report, a review or a failing test,
@@ -173,9 +184,9 @@ sign-off ceiling is 250,000 cells.
 | setup / hold on global-route parasitics, ss | 0 | +0.055 ns / +0.127 ns after the repair at global routing and the trunk's reroute (r20: +0.082 / +0.090 ns; r16: -0.316 / +0.016 ns) | r22, HEAD's flow |
 | clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | ss: skew 1.079 ns, insertion 2.985 to 4.064 ns, open; tt: skew 0.619 ns, insertion 1.619 to 2.238 ns | `scripts/clock_latency.tcl` on the hand-off SPEF (r16) |
 | detailed route on met1 to met4 | clean | 0 router violations and 0 open nets after the second ECO pass; after the fourth antenna round the sign-off routing check finds 5 spacing markers, each inside the wire of one held trunk net that the first route left so (`clktap_3_4_clk`, `clktree_1_9_clk`, `clktree_1_13_clk`), which the first ECO pass now frees, not yet rerun, open | r25, HEAD's design (r24: 3 violations and 30 sign-off markers on held trunk wires; r16: 5,325 violations after 5 bounded passes) |
-| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | second pass +0.046 / +0.062 ns (first pass -0.215 / +0.120 ns); 278 pins over slew in the flow's own report | r25 ECO stage reports (r24: -0.226 / +0.117 ns, 433 pins over slew) |
-| antennas | clean | 1 net after the stage's three rounds and a fourth by hand (403, 17, 3 and 4 before each round; 0 open nets, no trunk net broken): the SRAM tie net `u_chol_bank0/_07_`, 990 um from `csb1` to the write-mask pins, which the ECO now splits onto tie cells of their own, not yet rerun, open | side sign-off run on r25's round-4 database (not recorded; r24: 19 after one round; r16: 345) |
-| clock trunk on met3 and met4 at double width | all of it | 124 nets, 101.1 mm: 88.8% on met3 and met4, 3.7% on met1 and 7.6% on met2 (525 segments over 5 um, most at the tap buffers' pins and on trunk nets that the ECO freed and rerouted), core_clk without the rule, open (r24: 6.6% on met1 and met2; r23: 21.6%) | `runs/r25_clock_trunk.rpt` (after the third antenna round) |
+| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | r26 trial third pass (upsizing, on the second pass's database): +0.212 / +0.061 ns, 48 pins over slew or capacitance; r26 second pass without it: -0.461 / +0.061 ns, 291 pins (r25 second pass: +0.046 / +0.062 ns, 278 pins) | r26 ECO stage reports |
+| antennas | clean | r26 trial: 19 nets after one antenna round (397 before it; 0 open nets; the second round stopped for time), no SRAM tie net among them; r25: 1 net after four rounds, the SRAM tie net that the ECO's tie cells now remove, open | side sign-off run on r26's trial database (not recorded) |
+| clock trunk on met3 and met4 at double width | all of it | r26 trial after one antenna round: 124 nets, 101.2 mm, 89.6% on met3 and met4, 3.2% on met1 and 7.2% on met2 (506 segments over 5 um), 7.2% and 294 segments before the round, since trunk nets that get diodes are rerouted without the hold; core_clk without the rule, open (r25: 11.3%; r24: 6.6%) | `runs/r26_clock_trunk.rpt` |
 | scan shift through all 8 chains, routed netlist | pass | SCAN PASS | `make scan-check` (r16) |
 | scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r16 netlist: CAPTURE PASS (0 mismatches, 128 masked, 3,257 flops changed by the capture) in 476 s, mutant CAPTURE FAIL (11 mismatches) in 506 s, with the logic held at X during shift; before that both stopped at the 900 s limit | `make scan-capture` at commit `13931b0` (r16) |
 | scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 2,005 flops (16,040), 1 lockup latch | stitch stage and floorplan and scan check (r16) |
