@@ -163,3 +163,39 @@ Antenna rounds on the third pass (trial)
   session, and its database was not written.
 
 Finish and GDS ran on round 1's database.
+
+Side sign-off run on the trial database
+=======================================
+
+``signoff run signoff/joint_detector.toml -j 15 --only antenna, lvs, routing,
+drc, parasitics, slack, electrical, clocks`` (signoff 1.6d) on round 1's
+database after finish and GDS, in the trial worktree, not recorded:
+
+- **PASS slack** (45 of 45): setup and hold met in both modes at every corner;
+  least setup slack +0.165 ns (func, ss), least hold slack +0.040 ns (ff).
+- **PASS lvs** (11 of 11), **PASS parasitics**.
+- routing and clocks passed every item and failed only on their pending rows
+  (``nothing fails under the pending row``), which are now removed: no
+  router marker, and the clock-pin slew at tt and the port-register skew
+  within their limits. The three trunk nets whose own wires broke the spacing
+  rule in r25 were freed in pass 1 and routed clean.
+- OPEN antenna: 19 nets after one round.
+- OPEN electrical: 70 pins over the slew limit at ss and 11 at tt, 2 over
+  capacitance at ss; worst ``u_lanes/_33628_/A2`` at 1.62 ns, driven by the
+  ``o21ai_4`` ``u_lanes/_33598_``. The flow's own report had 48 on the third
+  pass's database; the diodes of the antenna round load the same nets.
+- drc: the KLayout deck had not finished when the session had to end, so DRC
+  is not judged.
+
+===============================  =============  ============
+sign-off item                    r25 (round 4)  r26 trial
+===============================  =============  ============
+setup at ss (func)               +0.014 ns      +0.165 ns
+least hold                       +0.035 ns      +0.040 ns
+LVS                              clean          clean
+routing markers                  5              0
+antenna nets                     1              19
+pins over slew at ss             277            70
+clock pins over 150 ps at tt     3              0
+===============================  =============  ============
+

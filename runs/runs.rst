@@ -89,6 +89,7 @@ r26  2 passes (0 and 1)          det. route 1   -       -         -        -    
 r26  ECO pass 1                  ECO (max RC)   -0.239  -0.47     +0.052   -         3       847,947
 r26  ECO pass 2                  ECO2 (max RC)  -0.461  -0.63     +0.061   -         0       847,947
 r26  trial: pass 3, upsizing     ECO3 (max RC)  +0.212  0         +0.061   -         0       847,947
+r26  trial, 1 antenna round      sign-off       +0.165  0         +0.040   -         0       847,947
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -167,3 +168,11 @@ routing, drc, parasitics, slack, electrical, clocks``, not recorded) on the
 fourth round's database: setup and hold are the least over both modes and
 all three corners, and the DRC column counts the routing check's 5 spacing
 markers, each within one trunk net's own wire.
+
+r26 (``runs/r26_clean_build.rst``) builds HEAD from an empty build. Its
+third-pass rows are a trial in a second worktree on the second pass's
+database, and its sign-off row a side run (not recorded) after one antenna
+round on that trial: setup and hold are the least over both modes and all
+corners, and the DRC column counts the routing check's markers (its DRC did
+not finish).
+

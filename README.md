@@ -141,7 +141,7 @@ alone, and such detours. The ECO now leaves the weakest buffers out, sizes up
 what the repair leaves over a limit, and runs a third, smaller pass. That pass,
 tried on the second pass's database, ended with 0 router violations, setup
 +0.212 ns and hold +0.061 ns at ss, and 48 pins over the limit.
-A side sign-off run on the trial database after one antenna round is recorded in `runs/r26_clean_build.rst`. The open items are in `signoff/pending`. `LANES` is 4.
+A side sign-off run on that database after one antenna round (not recorded; antenna, LVS, routing, DRC, parasitics, slack, electrical and clocks) passed slack at every corner and mode (+0.165 ns setup at ss, +0.040 ns hold at ff), LVS, routing, parasitics and clocks, and left 19 antenna nets and 70 pins over the slew limit at ss; its DRC did not finish in the session. The open items are in `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
 After it, an RTL change needs a reason from a report, a review or a failing test,
@@ -183,7 +183,7 @@ sign-off ceiling is 250,000 cells.
 | global route with met3 and met4 held to 0.15 and 0.10 (`make grt-headroom`) | 0 | 280 edges with the hub blockage, open (r21: 854; routability-driven placement: 1,157) | r22 trial blk |
 | setup / hold on global-route parasitics, ss | 0 | +0.055 ns / +0.127 ns after the repair at global routing and the trunk's reroute (r20: +0.082 / +0.090 ns; r16: -0.316 / +0.016 ns) | r22, HEAD's flow |
 | clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | ss: skew 1.079 ns, insertion 2.985 to 4.064 ns, open; tt: skew 0.619 ns, insertion 1.619 to 2.238 ns | `scripts/clock_latency.tcl` on the hand-off SPEF (r16) |
-| detailed route on met1 to met4 | clean | 0 router violations and 0 open nets after the second ECO pass; after the fourth antenna round the sign-off routing check finds 5 spacing markers, each inside the wire of one held trunk net that the first route left so (`clktap_3_4_clk`, `clktree_1_9_clk`, `clktree_1_13_clk`), which the first ECO pass now frees, not yet rerun, open | r25, HEAD's design (r24: 3 violations and 30 sign-off markers on held trunk wires; r16: 5,325 violations after 5 bounded passes) |
+| detailed route on met1 to met4 | clean | r26 trial (third ECO pass, one antenna round): 0 router violations, 0 open nets, sign-off routing check clean; the committed chain has not run through (r25: 5 markers inside trunk wires; r16: 5,325 violations) | side sign-off run on r26's trial database (not recorded) |
 | setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | r26 trial third pass (upsizing, on the second pass's database): +0.212 / +0.061 ns, 48 pins over slew or capacitance; r26 second pass without it: -0.461 / +0.061 ns, 291 pins (r25 second pass: +0.046 / +0.062 ns, 278 pins) | r26 ECO stage reports |
 | antennas | clean | r26 trial: 19 nets after one antenna round (397 before it; 0 open nets; the second round stopped for time), no SRAM tie net among them; r25: 1 net after four rounds, the SRAM tie net that the ECO's tie cells now remove, open | side sign-off run on r26's trial database (not recorded) |
 | clock trunk on met3 and met4 at double width | all of it | r26 trial after one antenna round: 124 nets, 101.2 mm, 89.6% on met3 and met4, 3.2% on met1 and 7.2% on met2 (506 segments over 5 um), 7.2% and 294 segments before the round, since trunk nets that get diodes are rerouted without the hold; core_clk without the rule, open (r25: 11.3%; r24: 6.6%) | `runs/r26_clock_trunk.rpt` |
@@ -191,16 +191,16 @@ sign-off ceiling is 250,000 cells.
 | scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r16 netlist: CAPTURE PASS (0 mismatches, 128 masked, 3,257 flops changed by the capture) in 476 s, mutant CAPTURE FAIL (11 mismatches) in 506 s, with the logic held at X during shift; before that both stopped at the 900 s limit | `make scan-capture` at commit `13931b0` (r16) |
 | scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 2,005 flops (16,040), 1 lockup latch | stitch stage and floorplan and scan check (r16) |
 | four-state reset check | no unknown control output | PASS | `make reset-xcheck` (r16) |
-| setup / hold on extracted parasitics, func | 0 | ss -0.359 / -0.031 ns, open; tt +3.371 / +0.022 ns; ff +4.253 / +0.007 ns (r25 side run: met in both modes at every corner, least +0.014 / +0.035 ns) | sign-off (r16) |
-| setup / hold on extracted parasitics, scan | 0 | ss +6.019 / -0.034 ns, open; tt +7.940 / +0.022 ns; ff +8.671 / +0.007 ns | sign-off (r16) |
-| slew and capacitance, port buffers | 0.75 ns, Liberty; a buffer at each port | r25: 277 pins over the slew limit at ss (worst 1.65 ns, `u_lanes/_33628_/A2`), 36 at tt, 1 over capacitance at ss (154.4 fF against 137.3 fF); ports buffered; routed detours in the congested top of the centre column that the second pass's repair meets again after its reroute, open (r24: 436 at ss; r16: 2,829) | side sign-off run on r25 (not recorded) |
-| clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns core, 0.75 ns cfg | r25: up to 216.2 ps on 3 pins (the two flops that a split leaf gate kept, 58 um away), open; port-register skew passes (r24: 177.5 ps on 12 pins; r16: 184.7 ps on 613) | side sign-off run on r25 (not recorded) |
+| setup / hold on extracted parasitics, func | 0 | r26 trial: ss +0.165 / +0.121 ns, tt +3.786 / +0.097 ns, ff +4.614 / +0.040 ns, PASS (r16: ss -0.359 / -0.031 ns) | side sign-off run on r26's trial database (not recorded) |
+| setup / hold on extracted parasitics, scan | 0 | r26 trial: ss +4.909 / +0.121 ns, tt +7.331 / +0.097 ns, ff +8.253 / +0.040 ns, PASS (r16: ss hold -0.034 ns) | side sign-off run on r26's trial database (not recorded) |
+| slew and capacitance, port buffers | 0.75 ns, Liberty; a buffer at each port | r26 trial: 70 pins over the slew limit at ss (worst 1.62 ns, `u_lanes/_33628_/A2`), 11 at tt, 2 over capacitance at ss (151.5 fF against 137.3 fF); ports buffered; detoured nets whose drivers are at their strongest size, and their diodes, open (r25: 277 at ss; r16: 2,829) | side sign-off run on r26's trial database (not recorded) |
+| clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns core, 0.75 ns cfg | r26 trial: PASS, every item of the clocks check (r25: 216.2 ps on 3 pins; r16: 184.7 ps on 613) | side sign-off run on r26's trial database (not recorded) |
 | macros, sdc, exceptions, corners, parasitics, crossings, structure, placement, grid, gate-level simulation (24 runs), equivalence, RTL against the final netlist | pass | PASS | sign-off (r16) |
 | constrained endpoints | none free | PASS: the 97 scan data inputs of r07 are timed | sign-off (r16) |
-| DRC, LVS | clean | r25 after the fourth antenna round: LVS clean; DRC 2 m2.2 and 3 m3.2 markers inside the wires of the three trunk nets of the routing row, open (density not checked); r24: 24 markers and 8 shorts on held trunk wires | side sign-off run on r25 (not recorded) |
+| DRC, LVS | clean | r26 trial: LVS clean; DRC not finished in the session, not judged; r25: LVS clean, DRC 5 markers inside trunk wires | side sign-off run on r26's trial database (not recorded) |
 | full sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; drc and constrained (a stale pending row) failed; routing, antenna, lvs, slack, clocks and electrical open | `signoff run` with `--record` (r16) |
 | sign-off verdict, side run on r23's final database (not recorded) | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, drc and lvs fail only on their pending rows, which are now removed; record differs from r16's recorded figures (cell area, wire length, power, excepted endpoints); antenna (410 nets), slack, clocks and electrical open | `signoff run -j 10` on r23 (signoff 1.6d) |
-| side run on r25's database after the fourth antenna round (not recorded; `--only` antenna, lvs, routing, drc, parasitics, slack, electrical, clocks) | PASS | parasitics PASS; LVS clean and setup and hold met at every corner and mode (+0.014 / +0.035 ns), failed only on stale pending rows, now removed; antenna 1 net, routing 5 and DRC 5 markers, clocks 3 pins, electrical 277 pins at ss | `signoff run -j 6 --only ...` on r25 round 4 (signoff 1.6d) |
+| side run on r26's trial database after one antenna round (not recorded; `--only` antenna, lvs, routing, drc, parasitics, slack, electrical, clocks) | PASS | slack, lvs and parasitics PASS; routing and clocks pass every item (failed only on their pending rows, now removed); antenna 19 nets; electrical 70 pins at ss; drc not finished | `signoff run -j 15 --only ...` on r26 (signoff 1.6d) |
 | sign-off verdict, side run on r24's ECO database (not recorded) | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, drc and lvs fail on held trunk wires; record differs from r16's recorded figures; antenna (409 nets), slack (setup -0.231 ns at ss, hold passes everywhere), clocks (177.5 ps on 12 pins at tt) and electrical (434 pins at ss) open | `signoff run -j 6` on r24 (signoff 1.6d) |
 | power, IR drop | 8 mW a macro; 3% | 164.0 mW (workload, tt); 0.27% on VPWR and VGND | sign-off (r16) |
 
