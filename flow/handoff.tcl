@@ -31,10 +31,10 @@ extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/r
 write_spef $out/joint_detector_$corner.spef
 read_spef $out/joint_detector_$corner.spef
 
-# The SDC's driving cell on a clock port would be counted into every arc of the
-# Liberty view, so both clock ports are driven ideally here and the top adds its own.
+# The SDC's driving cell on the clock port would be counted into every arc of the
+# Liberty view, so core_clk is driven ideally here and the top adds its own.
 # The grade derates of the SDC (OCV and aging) stay in, so the view is derated.
-set_drive 0 [get_ports {core_clk cfg_clk}]
+set_drive 0 [get_ports core_clk]
 write_timing_model -library_name joint_detector_$corner $out/joint_detector_$corner.lib
 
 if {$corner eq "tt_025C_1v80"} {

@@ -126,6 +126,7 @@ module joint_detector #(
     register_file u_regs (
         .clk                (cfg_clk),
         .rst_n              (cfg_rst_n_sync),
+        .core_rst_n         (rst_n),
         .scan_en            (scan_en),
         .write_valid        (write_valid),
         .write_address      (write_address),

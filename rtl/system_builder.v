@@ -135,6 +135,18 @@ module system_builder #(
 
     // Helpers
 
+    // Sixteen 12-bit terms need 17 bits, and only -2048 on every tap reaches +32768.
+    function automatic [15:0] sat16_of17;
+        input [16:0] value;
+        begin
+            if (value[16] != value[15]) begin
+                sat16_of17 = value[16] ? 16'h8000 : 16'h7fff;
+            end else begin
+                sat16_of17 = value[15:0];
+            end
+        end
+    endfunction
+
     function automatic [15:0] sat16_of21;
         input [20:0] value;
         begin
@@ -334,8 +346,8 @@ module system_builder #(
     reg         response_out;
     reg         response_bank;
     reg  [8:0]  response_addr;
-    wire [15:0] response_i [0:3];
-    wire [15:0] response_q [0:3];
+    wire [16:0] response_i [0:3];
+    wire [16:0] response_q [0:3];
     wire [20:0] ring_front_i [0:7];
     wire [20:0] ring_front_q [0:7];
     wire        ring_clk;
@@ -372,21 +384,21 @@ module system_builder #(
 
         for (slot = 0; slot < 4; slot = slot + 1) begin : g_response
             localparam [1:0] E = slot;
-            reg  [15:0] position_i [0:3];
-            reg  [15:0] position_q [0:3];
+            reg  [16:0] position_i [0:3];
+            reg  [16:0] position_q [0:3];
             reg  [3:0]  spent;
             wire        flip_i = tap_turn & response_flip_i[slot];
             wire        flip_q = tap_turn & response_flip_q[slot];
-            wire [15:0] addend_i = ({{4{group_i[11]}}, group_i} & {16{tap_turn}}) ^ {16{flip_i}};
-            wire [15:0] addend_q = ({{4{group_q[11]}}, group_q} & {16{tap_turn}}) ^ {16{flip_q}};
-            wire [15:0] front_i = position_i[0] & {16{~spent[0]}};
-            wire [15:0] front_q = position_q[0] & {16{~spent[0]}};
+            wire [16:0] addend_i = ({{5{group_i[11]}}, group_i} & {17{tap_turn}}) ^ {17{flip_i}};
+            wire [16:0] addend_q = ({{5{group_q[11]}}, group_q} & {17{tap_turn}}) ^ {17{flip_q}};
+            wire [16:0] front_i = position_i[0] & {17{~spent[0]}};
+            wire [16:0] front_q = position_q[0] & {17{~spent[0]}};
             wire        leaving = (tap_out | flush_step) & (out_element == E);
 
             // A negative term is (x ^ 1) + 1, and its 1 enters below bit 0 so that
             // one adder takes both.
-            wire [16:0] carried_i = {front_i, 1'b1} + {addend_i, flip_i};
-            wire [16:0] carried_q = {front_q, 1'b1} + {addend_q, flip_q};
+            wire [17:0] carried_i = {front_i, 1'b1} + {addend_i, flip_i};
+            wire [17:0] carried_q = {front_q, 1'b1} + {addend_q, flip_q};
 
             // A word that has left stays in the ring, marked spent, and counts as
             // zero on its next turn, where it starts b[n + 16].
@@ -394,11 +406,11 @@ module system_builder #(
                 position_i[0] <= position_i[1];
                 position_i[1] <= position_i[2];
                 position_i[2] <= position_i[3];
-                position_i[3] <= carried_i[16:1] & {16{~turn_clear}};
+                position_i[3] <= carried_i[17:1] & {17{~turn_clear}};
                 position_q[0] <= position_q[1];
                 position_q[1] <= position_q[2];
                 position_q[2] <= position_q[3];
-                position_q[3] <= carried_q[16:1] & {16{~turn_clear}};
+                position_q[3] <= carried_q[17:1] & {17{~turn_clear}};
                 spent <= {leaving & ~turn_clear, spent[3:1]};
             end
 
@@ -892,7 +904,7 @@ module system_builder #(
             next_valid = 1'b1;
             next_target = response_bank ? TARGET_CCR1 : TARGET_CCR0;
             next_addr = response_addr;
-            next_data = {response_i[response_addr[3:2]], response_q[response_addr[3:2]]};
+            next_data = {sat16_of17(response_i[response_addr[3:2]]), sat16_of17(response_q[response_addr[3:2]])};
         end else if (state == TAIL_OUT) begin
             next_valid = 1'b1;
             next_target = TARGET_TAIL;

@@ -54,21 +54,21 @@ what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "word-aligned register map; the byte offset bits are ignored"
 
-# Each reset port is asserted asynchronously and released through a two-flop
-# synchronizer on core_clk (specification, Clocks, resets and test).
+# Each reset pin is sampled by a two-flop synchronizer on core_clk, which both
+# its assertion and its release pass (specification, Clocks, resets and test).
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_clock_reset.u_core_rst_sync.sample"]
 modes = ["func"]
-reason = "core reset, released through its two-flop synchronizer"
+reason = "core reset, asserted and released through its two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_clock_reset.u_cfg_rst_sync.sample"]
 modes = ["func"]
-reason = "configuration reset, released through its two-flop synchronizer on core_clk"
+reason = "configuration reset, asserted and released through its two-flop synchronizer on core_clk"
 
 # design.json holds the twelve runs that a bench may have; further runs of the
 # same bench go here. They count for coverage and mutants, not at a release.
