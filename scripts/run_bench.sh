@@ -12,7 +12,9 @@ mkdir -p $OUT
 # --x-initial-edge gives a synchronized reset that starts low a falling edge at
 # time zero, so that it clears as the level-sensitive clear does in silicon.
 # Without it a random start leaves registers behind a closed clock gate uncleared.
-verilator --binary --timing --x-initial-edge -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps -j $JOBS \
+# DUT_PROBES lets the bench look inside dut and take +inject; the sign-off and
+# gate-level builds leave it out, as their benches may not reach inside.
+verilator --binary --timing --x-initial-edge -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= -DDUT_PROBES --timescale 1ns/1ps -j $JOBS \
   -I$CELLS $CELLS/primitives.v $CELLS/sky130_fd_sc_hd.v \
   $SRAM/sky130_sram_2kbyte_1rw1r_32x512_8.v $SRAM/sky130_sram_1kbyte_1rw1r_32x256_8.v \
   rtl/*.v tb/*.sv --top-module jd_tb --Mdir $OUT/obj -o jd_tb > $OUT/build.log 2>&1
@@ -23,7 +25,7 @@ if [ $? -ne 0 ]; then
 fi
 
 TESTS="workload two_pass small backpressure mixed core_reset cfg_reset both_reset dropped axi schedule regen_reset latency
-  crossing_reset port_reset pair_stall random_start:core random_start:cfg random_start:both"
+  crossing_reset port_reset pair_stall saturation random_start:core random_start:cfg random_start:both"
 failed=0
 total=0
 for test in ${@:-$TESTS}; do

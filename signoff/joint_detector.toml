@@ -84,4 +84,5 @@ plusargs = [
     "+test=crossing_reset",
     "+test=port_reset",
     "+test=pair_stall",
+    "+test=saturation",
 ]

@@ -4,7 +4,7 @@
 module jd_tb;
 
   localparam int SLOT_CHIPS = 864;
-  localparam int PLAN = 64;
+  localparam int PLAN = 96;
   localparam int AXI_IDS = 1024;
   localparam int REGS = 12;
   localparam logic [31:0] EMPTY = 32'hDEAD_BEEF;
@@ -375,6 +375,13 @@ module jd_tb;
       midamble[n] = reg_default(6 + n);
     return plan_entry(reg_default(1), reg_default(2), reg_default(3), reg_default(4), reg_default(5), midamble,
                       default_samp_base, default_chest_base, default_expect_base, 1);
+  endfunction
+
+  // Configuration shadow as the front end packs it
+  function automatic logic [187:0] shadow_image(int e);
+    return {plan_regs[e][9], plan_regs[e][8], plan_regs[e][7], plan_regs[e][6], plan_regs[e][5][15:0],
+            plan_regs[e][4][15:0], plan_regs[e][3][20:16], plan_regs[e][3][12:8], plan_regs[e][3][4:0],
+            plan_regs[e][1][0], plan_regs[e][1][1], plan_regs[e][2][13:8], plan_regs[e][2][4:0]};
   endfunction
 
   function automatic bit entry_done(int e);
@@ -1875,6 +1882,20 @@ module jd_tb;
     slots_expect(plan_len, 0);
   endtask
 
+  // Code 0's estimates are -2048 - 2048j on every tap, so b_0[n].I reaches
+  // +32768 for n = 15 to 31 and must saturate at +32767: one slot at K = 1,
+  // then one at K = 16 with the other codes' estimates ordinary.
+  task automatic run_saturation();
+    int id;
+    load_case(primary("saturation"), id);
+    plan_whole_case(id);
+    check_r8 = 1;
+    run_pipelined(0, plan_len - 1);
+    wait_idle();
+    status_expect(0, 1, 0);
+    slots_expect(plan_len, 0);
+  endtask
+
   // An AXI read and a write of an unchanged value, presented from the cycle
   // the pins rise, as the first accesses after a reset
   task automatic first_access_after_reset(logic [11:0] addr);
@@ -1903,25 +1924,22 @@ module jd_tb;
   endtask
 
   // A read of SLOTS or STATUS accepted by the second edge after the core_rst_n
-  // pin falls returns the old value, and from the fourth edge on the cleared
-  // one. The third edge may give either.
+  // pin falls returns the old value, and from the third edge on zero.
   function automatic void judge_core_read(int id, logic [31:0] old_value, logic [31:0] cleared_value,
                                          logic [31:0] mask);
     int edge_after;
     logic [31:0] value;
+    logic [31:0] expected;
     if (axi_aborted[id] || axi_resp[id] != OKAY) begin
       error($sformatf("read of %h beside a core reset lost or answered %b", axi_data_addr[id], axi_resp[id]));
       return;
     end
     edge_after = axi_cycle[id] - assert_cycle;
     value = axi_data[id] & mask;
-    if (value != (old_value & mask) && (edge_after <= 2 || value != (cleared_value & mask)))
-      error($sformatf("read of %h accepted on edge %0d of a core reset: %h, expected %h%s", axi_data_addr[id],
-                      edge_after, axi_data[id], old_value & mask,
-                      edge_after <= 2 ? "" : $sformatf(" or %h", cleared_value & mask)));
-    else if (edge_after >= 4 && value != (cleared_value & mask))
-      error($sformatf("read of %h accepted on edge %0d of a core reset: %h, expected the cleared %h",
-                      axi_data_addr[id], edge_after, axi_data[id], cleared_value & mask));
+    expected = (edge_after <= 2 ? old_value : cleared_value) & mask;
+    if (value != expected)
+      error($sformatf("read of %h accepted on edge %0d of a core reset: %h, expected %h", axi_data_addr[id],
+                      edge_after, axi_data[id], expected));
   endfunction
 
   // core_rst_n alone on the given core_clk cycle of an AXI write and two reads
@@ -1966,9 +1984,86 @@ module jd_tb;
     check_registers();
   endtask
 
+  // core_rst_n alone, with a read of STATUS or SLOTS accepted on edge
+  // read_edge after the pin falls. A dropped slot and then a slot with
+  // clamped pivots first set every field of both registers.
+  localparam int READ_LEAD = 6;
+
+  task automatic core_reset_beside_read(int data_case, logic [11:0] addr, int read_edge);
+    int e;
+    int id;
+    logic [31:0] old_value;
+    logic [1:0] resp;
+    e = plan_case_slot(data_case, 0, 1);
+    program_entry(e);
+    release_entry(e);
+    wait_done(e);
+    e = plan_zero_slot();
+    program_entry(e);
+    release_entry(e);
+    wait_done(e);
+    wait_idle();
+    reg_read(addr, old_value, resp);
+    if (addr == ADDR_STATUS ? old_value[2:1] != 2'b11 : old_value[31:16] == 0 || old_value[15:0] == 0)
+      error($sformatf("register %h reads %h before the core reset, with a field still clear", addr, old_value));
+
+    // arvalid rises on the next cfg_clk edge and arready on the one after, so
+    // the read is accepted READ_LEAD core_clk edges after it is issued.
+    wait_cfg_phase(0);
+    id = axi_issue_read(addr);
+    wait_cycles(READ_LEAD - read_edge);
+    reset_pulse(1, 0, -1);
+    axi_wait(id);
+    if (axi_cycle[id] - assert_cycle != read_edge)
+      error($sformatf("read of %h accepted on edge %0d after the core_rst_n pin fell, not edge %0d", addr,
+                      axi_cycle[id] - assert_cycle, read_edge));
+    judge_core_read(id, old_value, 0, 32'hFFFF_FFFF);
+    note($sformatf("read of %h accepted on edge %0d of a core reset: %h, %h before it", addr,
+                   axi_cycle[id] - assert_cycle, axi_data[id], old_value));
+    status_expect(0, 0, 0);
+    slots_expect(0, 0);
+  endtask
+
+  // Under +inject=mixed_shadow the W field of the shadow captured on the
+  // third edge holds its programmed value while the check reads it, and is put
+  // back at once, so that the slot itself still runs on what it captured.
+  string inject;
+
+  task automatic check_shadow(int e, int programmed, int capture_edge);
+`ifdef DUT_PROBES
+    logic [187:0] captured;
+    logic [187:0] mixed;
+    logic [187:0] seen;
+    bit bank;
+    bank = dut.u_front_end.port_bank;
+    captured = bank ? dut.u_front_end.shadow1 : dut.u_front_end.shadow0;
+    seen = captured;
+    if (inject == "mixed_shadow" && capture_edge == 3) begin
+      mixed = captured;
+      mixed[10:5] = plan_regs[programmed][2][13:8];
+      if (bank)
+        force dut.u_front_end.shadow1 = mixed;
+      else
+        force dut.u_front_end.shadow0 = mixed;
+      seen = bank ? dut.u_front_end.shadow1 : dut.u_front_end.shadow0;
+      if (bank) begin
+        force dut.u_front_end.shadow1 = captured;
+        release dut.u_front_end.shadow1;
+      end else begin
+        force dut.u_front_end.shadow0 = captured;
+        release dut.u_front_end.shadow0;
+      end
+      if ((bank ? dut.u_front_end.shadow1 : dut.u_front_end.shadow0) != captured)
+        finish_now("the shadow did not return to its captured value after the injection");
+    end
+    if (seen != shadow_image(e))
+      error($sformatf("slot %0d: shadow of bank %0d holds %h, expected %h", e, bank, seen, shadow_image(e)));
+`endif
+  endtask
+
   // The first chip of slot e is accepted on edge capture_edge after the
-  // cfg_rst_n pin falls.
-  task automatic cfg_reset_at_capture(int e, int capture_edge);
+  // cfg_rst_n pin falls, and its shadow holds the expected image, whole.
+  task automatic cfg_reset_at_capture(int e, int capture_edge, int programmed);
     @(tick);
     plan_chip_at[e] = cycle + 1 + capture_edge;
     release_entry(e);
@@ -1978,18 +2073,19 @@ module jd_tb;
     if (plan_first_chip[e] != plan_chip_at[e])
       error($sformatf("first chip of slot %0d accepted on edge %0d after the cfg_rst_n pin fell, not edge %0d", e,
                       plan_first_chip[e] - assert_cycle, capture_edge));
+    check_shadow(e, programmed, capture_edge);
   endtask
 
   // Resets on each core_clk cycle of the transfers between the two clocks.
   // A slot whose shadow is captured up to the second edge after the cfg_rst_n
-  // pin falls takes the registers as programmed, and from the fourth edge on
-  // their defaults. The third edge may give either and is left out.
+  // pin falls takes the registers as programmed, and from the third edge on
+  // their defaults, never a mixture of the two.
   task automatic run_crossing_reset();
     int small_case;
     int e;
     int programmed;
     int chain;
-    int capture_edges [7] = '{1, 2, 4, 5, 6, 7, 8};
+    int capture_edges [8] = '{1, 2, 3, 4, 5, 6, 7, 8};
     load_case(primary("small"), small_case);
     check_r8 = 1;
 
@@ -2014,6 +2110,18 @@ module jd_tb;
     status_expect(0, 1, 0);
     slots_expect(1, 0);
 
+    // core_rst_n alone beside one read, with every field of STATUS and SLOTS set
+    for (int read_edge = 1; read_edge <= 4; read_edge++) begin
+      core_reset_beside_read(small_case, ADDR_STATUS, read_edge);
+      core_reset_beside_read(small_case, ADDR_SLOTS, read_edge);
+    end
+    e = plan_case_slot(small_case, 0, 0);
+    program_entry(e);
+    release_entry(e);
+    wait_done(e);
+    wait_idle();
+    slots_expect(1, 0);
+
     // cfg_rst_n alone around the edge that captures the shadow
     chain = 1;
     foreach (capture_edges[n]) begin
@@ -2022,7 +2130,7 @@ module jd_tb;
       else
         e = plan_default_slot();
       program_entry(programmed);
-      cfg_reset_at_capture(e, capture_edges[n]);
+      cfg_reset_at_capture(e, capture_edges[n], programmed);
       wait_done(e);
       wait_idle();
     end
@@ -2371,10 +2479,20 @@ module jd_tb;
       test_name = "workload";
     if (!$value$plusargs("case_root=%s", case_root))
       case_root = "tests/cases";
+    if (!$value$plusargs("inject=%s", inject))
+      inject = "";
+`ifdef DUT_PROBES
+    if (inject != "" && inject != "mixed_shadow")
+      finish_now($sformatf("unknown +inject=%s", inject));
+`else
+    if (inject != "")
+      finish_now("+inject needs a bench built with DUT_PROBES");
+`endif
     case (test_name)
       "workload": max_cycles = 330000;
-      "two_pass", "schedule", "backpressure", "core_reset", "mixed", "regen_reset", "crossing_reset", "pair_stall":
+      "two_pass", "schedule", "backpressure", "core_reset", "mixed", "regen_reset", "pair_stall":
         max_cycles = 400000;
+      "crossing_reset": max_cycles = 480000;
       default: max_cycles = 200000;
     endcase
     idle_limit = 100000;
@@ -2406,6 +2524,7 @@ module jd_tb;
       "port_reset": run_port_reset();
       "random_start": run_random_start();
       "pair_stall": run_pair_stall();
+      "saturation": run_saturation();
       default: finish_now($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
