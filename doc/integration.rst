@@ -58,8 +58,8 @@ macros' met4 rings. The chip grid must join the strap ends on both edges.
 
 The IR analysis is fed at these strap ends only. Its static drop limit is 3% on
 each rail, and the drop of the chip grid up to the block edge adds to it, so the
-block's share of the chip's static IR-drop budget is this 3%. The last sign-off
-run, r07, measured 0.36%, and r08 has not been signed off. Each active SRAM macro
+block's share of the chip's static IR-drop budget is this 3%. The latest recorded
+sign-off run, r16, measured 0.27% on each rail. Each active SRAM macro
 draws 8 mW.
 
 Clocks
@@ -105,12 +105,12 @@ effect, and the chip needs no timing relation between a reset pin and either
 clock.
 
 * Hold each reset pin low for at least 4 ``core_clk`` cycles (50 ns).
+* A reset pin may be released for any number of cycles between two assertions.
 * At power-up both resets are asserted and ``cfg_clk_out`` is stopped. Release
-  ``core_rst_n`` at least 16 ``core_clk`` cycles before ``cfg_rst_n``.
-  ``cfg_clk_out`` starts when the release of ``core_rst_n`` takes effect inside
-  the block, with its first pulse one ``core_clk`` cycle later, so a master with
-  a synchronous reset that is held with ``cfg_rst_n`` sees eight clock pulses in
-  reset.
+  ``core_rst_n`` at least 18 ``core_clk`` cycles before ``cfg_rst_n``. The first
+  ``cfg_clk_out`` pulse comes on the fourth ``core_clk`` edge after ``core_rst_n``
+  rises, so a master with a synchronous reset that is held with ``cfg_rst_n`` sees
+  eight clock pulses in reset.
 * Either reset alone leaves ``cfg_clk_out`` running, and only both stop it.
 * No ready and no valid output is high while the logic behind it is in reset.
 * ``core_rst_n`` resets the streams without a slot marker. The sample source, the
@@ -129,7 +129,10 @@ Streams
 Chips may come at any rate up to one word a cycle. At the real chip rate one word
 arrives about every 62.5 cycles. The estimates of a slot may come before, during
 or after its chips. ``chest_ready`` stays low until the previous slot has finished,
-so the estimator must be able to hold its words for up to one slot time.
+so the estimator must be able to hold its words for up to one slot time. This
+holds for one pass, and for two passes up to K = 13 at W = 32 (4 lanes). Two
+passes at a larger K fall behind the slot rate, so ``samp_ready`` holds the chip
+source and the next slot's estimates wait longer than one slot.
 ``sym_ready`` may stay low for any time, and the schedule stops until the output
 drains.
 

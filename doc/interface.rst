@@ -121,7 +121,8 @@ address  name        type  fields (reset value)
 0x02C    SLOTS       RO    15:0 slots completed; 31:16 slots dropped (both wrap)
 =======  ==========  ====  ====================================================
 
-Unused bits read as zero. A write to STATUS is OKAY and changes only
+Unused bits read as zero. BUSY is 1 from the start of a slot's estimates
+phase until the slot is done. A write to STATUS is OKAY and changes only
 PIVOT_CLAMP. If PIVOT_CLAMP is cleared and set on the same edge, it stays set.
 The counters in SLOTS and the bits of STATUS are cleared by ``core_rst_n``, not by
 ``cfg_rst_n``.
@@ -129,14 +130,26 @@ The counters in SLOTS and the bits of STATUS are cleared by ``core_rst_n``, not 
 Requests that meet
 ==================
 
-==============================================  =============================================
-case                                            outcome
-==============================================  =============================================
-write and read of one register on one edge      the read returns the old value
-write of a register on the edge that captures   the slot takes the old value
-a slot's shadow
-``cfg_rst_n`` while a slot is in progress       the slot finishes on its shadow
-PIVOT_CLAMP set and cleared on one edge         it stays set
-``core_rst_n`` during a transfer on a stream    the transfer does not happen; ready and valid
-                                                are low from the next edge
-==============================================  =============================================
+Edges are counted on ``core_clk`` from the reset pin's change, since both reset
+pins pass a two-flop synchronizer.
+
+================================================  ================================================
+case                                              outcome
+================================================  ================================================
+write and read of one register on one edge        the read returns the old value
+write of a register on a shadow's capture edge    the slot takes the old value
+``cfg_rst_n`` while a slot is in progress         the slot finishes on its shadow
+``cfg_rst_n`` and the capture of a slot's shadow  a slot whose first chip word is accepted up to
+                                                  the second edge after the pin falls takes the
+                                                  registers from before the reset, a later one
+                                                  the defaults, never a mixture
+PIVOT_CLAMP set and cleared on one edge           it stays set
+``core_rst_n`` during a transfer on a stream      transfers on the first two edges after the pin
+                                                  falls still happen, ready and valid are low
+                                                  from the second edge, and ready rises on the
+                                                  third edge after the pin rises
+``core_rst_n`` and a read of STATUS or SLOTS      the read returns the value from before the
+                                                  reset if its data is taken up to the second
+                                                  edge after the pin falls, and zero after that,
+                                                  never a mixture
+================================================  ================================================

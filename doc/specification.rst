@@ -277,7 +277,10 @@ shadow of that slot's sample bank.
    next pair's matched filter, and the next slot or pass, starts only once the
    symbol output has read every d word of the pair. A long ``sym_ready`` stall
    therefore stops the schedule instead of overwriting symbols not yet sent.
-#. The slot is done: the sample bank is released, and the tail is marked valid.
+#. The slot is done once its last soft symbol has been taken, or, for a dropped
+   slot, once all its chips and estimates are in. On that edge the sample bank is
+   released, the tail is marked valid (invalid for a dropped slot), SLOTS counts
+   it and BUSY falls.
 
 No bank is read and written in the same cycle. A slot's code-channel and Cholesky
 banks hold its data until its last regeneration, so the next slot starts its
@@ -290,7 +293,9 @@ The throughput figure is measured from the cycle in which the slot's last input
 word (chip or estimate) is accepted to the cycle of its last soft symbol, with
 ``sym_ready`` high. A 16-code slot with W = 32 and one pass must finish within
 40,000 cycles at 4 lanes, and within 54,000 (one slot time) at any accepted lane
-count. The phase-by-phase schedule of the reference model is in
+count. Two passes take 63,662 cycles for such a slot at 4 lanes, and keep up
+with the slot rate at W = 32 up to K = 13 at 4 lanes and K = 14 at 5 lanes
+(bench run ``two_pass_rate``, r27). The phase-by-phase schedule of the reference model is in
 *Cycle schedule of the reference model* below.
 
 Cycle schedule of the reference model
@@ -373,11 +378,16 @@ assertion and release inside the block falls on a ``core_clk`` edge.
   shadow.
 * The toggle register is held only while both synchronized resets are asserted,
   which is the case at power-up. At power-up ``core_rst_n`` must be released at
-  least 16 ``core_clk`` cycles before ``cfg_rst_n``, so that the master sees eight
-  ``cfg_clk_out`` pulses in reset. The first ``cfg_clk`` pulse after the toggle
-  starts comes one ``core_clk`` cycle after its release.
+  least 18 ``core_clk`` cycles before ``cfg_rst_n``. The first ``cfg_clk_out``
+  pulse comes on the fourth ``core_clk`` edge after ``core_rst_n`` rises, so the
+  master sees eight pulses in reset.
 * No ready output is high, and no valid output is high, while the logic behind it
   is in reset. A reset drops a valid output on a ``core_clk`` edge.
+* While the synchronized ``cfg_rst_n`` is asserted, the register file presents
+  its reset values to the core, and while the synchronized ``core_rst_n`` is
+  asserted, STATUS and SLOTS read as zero. A shadow or a read that is captured in
+  the cycle after an assertion therefore takes whole values, and never a
+  register part way through its clear, whose arc static timing does not follow.
 * The minimum assertion of each reset pin is 4 ``core_clk`` cycles (50 ns): two to
   pass the synchronizer, one to clear, and one of margin. The longest handshake
   that a reset clears is one ``cfg_clk`` period (two ``core_clk`` cycles), which
