@@ -39,6 +39,7 @@ signoff: handoff
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory reset-capture || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory scan-check || status=1; \
 	$(MAKE) --no-print-directory scan-capture || status=1; \

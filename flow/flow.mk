@@ -40,7 +40,7 @@ ROUTE_ITERATIONS ?= 64
 ECO_ITERATIONS ?= 64
 AFTER_PLACE_TCL = $(STAGE_TCL) flow/timing.tcl $(SDC_FILES) $(GRADE_VIEWS)
 
-.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco3 eco-antenna finish gds flow check-floorplan handoff clock-report
+.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco3 eco-antenna finish gds flow check-floorplan handoff clock-report reset-capture
 
 grade:
 	@$(RUN_STAGE) grade build/grade/grade.sdc scripts/grade_settings.py $(KIT_VIEWS) -- \
@@ -219,4 +219,15 @@ clock-report: handoff
 	    cat $(FLOW_BUILD)/reports/clock_latency_$$corner.txt 2>/dev/null || { tail -20 $(FLOW_BUILD)/logs/clock_latency_$$corner.log; status=1; }; \
 	done; \
 	$(FLOW_PYTHON_OPENROAD) scripts/clock_trunk.py $(FLOW_RESULTS)/final.odb $(FLOW_BUILD)/reports/clock_trunk.rpt || status=1; \
+	exit $$status
+
+# paths from the reset synchronizers into the other domain's capture registers
+reset-capture: handoff
+	@status=0; \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do for mode in func scan; do \
+	    RESET_ODB=$(FLOW_RESULTS)/final.odb RESET_CORNER=$$corner RESET_MODE=$$mode \
+	    RESET_SPEF=build/handoff/joint_detector_$$corner.spef RESET_OUT=$(FLOW_BUILD)/reports/reset_capture_$${mode}_$$corner.txt \
+	        $(OPENROAD_RUN) scripts/reset_capture.tcl > $(FLOW_BUILD)/logs/reset_capture_$${mode}_$$corner.log 2>&1 || status=1; \
+	    cat $(FLOW_BUILD)/reports/reset_capture_$${mode}_$$corner.txt 2>/dev/null || { tail -20 $(FLOW_BUILD)/logs/reset_capture_$${mode}_$$corner.log; status=1; }; \
+	done; done; \
 	exit $$status
