@@ -120,6 +120,14 @@ CASES = (
         slot(1, 32, 20, 18, noise=100, scramble=0x9999, full_scale_code0=True),
         slot(16, 32, 20, 18, noise=100, scramble=0x9999, full_scale_code0=True),
     )),
+    # two-pass throughput: the workload's slots with TWO_PASS set, K = 12 to 16
+    *(Case(f"two_pass_k{k}", f"4 slots, K={k}, W=32, two passes, one exponential-profile channel for all codes",
+           700 + k, tuple(slot(k, 32, 8, 7, two_pass=1, delay_spread=d) for d in (2.0, 3.0, 4.0, 3.0)))
+      for k in range(12, 17)),
+    Case("two_pass_k15_long", "12 slots, K=15, W=32, two passes, one exponential-profile channel for all codes",
+         815, tuple(slot(15, 32, 8, 7, two_pass=1, delay_spread=2.0 + n % 3) for n in range(12))),
+    Case("two_pass_k14_long", "10 slots, K=14, W=32, two passes, one exponential-profile channel for all codes",
+         814, tuple(slot(14, 32, 8, 7, two_pass=1, delay_spread=2.0 + n % 3) for n in range(10))),
 )
 
 

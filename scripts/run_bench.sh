@@ -1,5 +1,5 @@
 #!/bin/bash
-# Builds the testbench once into build/bench (or BENCH_OUT) and runs each test (all of them, or those named).
+# Builds the testbench once into build/bench (or BENCH_OUT, with extra Verilator options in BENCH_VFLAGS) and runs each test (all of them, or those named).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -14,7 +14,7 @@ mkdir -p $OUT
 # Without it a random start leaves registers behind a closed clock gate uncleared.
 # DUT_PROBES lets the bench look inside dut and take +inject; the sign-off and
 # gate-level builds leave it out, as their benches may not reach inside.
-verilator --binary --timing --x-initial-edge -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= -DDUT_PROBES --timescale 1ns/1ps -j $JOBS \
+verilator --binary --timing --x-initial-edge -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= -DDUT_PROBES --timescale 1ns/1ps -j $JOBS ${BENCH_VFLAGS:-} \
   -I$CELLS $CELLS/primitives.v $CELLS/sky130_fd_sc_hd.v \
   $SRAM/sky130_sram_2kbyte_1rw1r_32x512_8.v $SRAM/sky130_sram_1kbyte_1rw1r_32x256_8.v \
   rtl/*.v tb/*.sv --top-module jd_tb --Mdir $OUT/obj -o jd_tb > $OUT/build.log 2>&1

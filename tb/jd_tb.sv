@@ -1,7 +1,9 @@
 // Self-checking top-level testbench of the Silvereye-JD joint detector
 `timescale 1ns/1ps
 
-module jd_tb;
+module jd_tb #(
+  parameter int LANES = 4
+);
 
   localparam int SLOT_CHIPS = 864;
   localparam int PLAN = 96;
@@ -67,7 +69,9 @@ module jd_tb;
   logic [7:0] scan_in;
   wire [7:0] scan_out;
 
-  joint_detector dut (
+  joint_detector #(
+    .LANES(LANES)
+  ) dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .cfg_rst_n(cfg_rst_n),
@@ -1398,6 +1402,27 @@ module jd_tb;
     slots_expect(plan_len, 0);
   endtask
 
+  // Two-pass throughput: chips at the chip rate and sym_ready high, as in the
+  // workload test. With estimates_first clear, each slot's estimates wait for
+  // its last chip, as the workload test sends them; with it set, they go as
+  // soon as the block takes them, ahead of the slot's chips.
+  task automatic run_two_pass_rate(bit estimates_first);
+    int id;
+    load_case(primary("two_pass_k16"), id);
+    plan_whole_case(id);
+    samp_pace = RATE;
+    chest_after_chips = !estimates_first;
+    check_r8 = 1;
+    run_pipelined(0, plan_len - 1);
+    for (int e = 0; e < plan_len; e++)
+      note($sformatf("slot %0d: chips %0d to %0d, estimates %0d to %0d, last symbol %0d, last input is %s",
+                     e, plan_first_chip[e], plan_last_chip[e], plan_first_chest[e], plan_last_chest[e],
+                     plan_last_sym[e], plan_last_chip[e] > plan_last_chest[e] ? "a chip" : "an estimate"));
+    report_slot_cycles(0, plan_len - 1, 1);
+    wait_idle();
+    slots_expect(plan_len, 0);
+  endtask
+
   task automatic run_small();
     int id;
     load_case(primary("small"), id);
@@ -2490,11 +2515,12 @@ module jd_tb;
 `endif
     case (test_name)
       "workload": max_cycles = 330000;
-      "two_pass", "schedule", "backpressure", "core_reset", "mixed", "regen_reset", "pair_stall":
+      "two_pass", "two_pass_rate", "two_pass_early", "schedule", "backpressure", "core_reset", "mixed", "regen_reset", "pair_stall":
         max_cycles = 400000;
       "crossing_reset": max_cycles = 480000;
       default: max_cycles = 200000;
     endcase
+    void'($value$plusargs("max_cycles=%d", max_cycles));
     idle_limit = 100000;
     $display("test %s, core_clk period %0.3f ns", test_name, period_ns);
 
@@ -2509,6 +2535,8 @@ module jd_tb;
     case (test_name)
       "workload": run_workload();
       "two_pass": run_two_pass();
+      "two_pass_rate": run_two_pass_rate(0);
+      "two_pass_early": run_two_pass_rate(1);
       "small": run_small();
       "backpressure": run_backpressure();
       "mixed": run_mixed();
