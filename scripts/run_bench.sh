@@ -1,5 +1,5 @@
 #!/bin/bash
-# Builds the testbench once into build/bench (or BENCH_OUT, with extra Verilator options in BENCH_VFLAGS) and runs each test (all of them, or those named).
+# Builds the testbench once into build/bench (or BENCH_OUT, with extra Verilator options in BENCH_VFLAGS, such as -DBENCH_LANES=5) and runs each test (all of them, or those named).
 set -u
 cd "$(dirname "$0")/.."
 

@@ -1,9 +1,7 @@
 // Self-checking top-level testbench of the Silvereye-JD joint detector
 `timescale 1ns/1ps
 
-module jd_tb #(
-  parameter int LANES = 4
-);
+module jd_tb;
 
   localparam int SLOT_CHIPS = 864;
   localparam int PLAN = 96;
@@ -69,9 +67,14 @@ module jd_tb #(
   logic [7:0] scan_in;
   wire [7:0] scan_out;
 
+  // BENCH_LANES builds a bench for another lane count (throughput runs only)
+`ifdef BENCH_LANES
   joint_detector #(
-    .LANES(LANES)
+    .LANES(`BENCH_LANES)
   ) dut (
+`else
+  joint_detector dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .cfg_rst_n(cfg_rst_n),
