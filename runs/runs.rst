@@ -90,6 +90,9 @@ r26  ECO pass 1                  ECO (max RC)   -0.239  -0.47     +0.052   -    
 r26  ECO pass 2                  ECO2 (max RC)  -0.461  -0.63     +0.061   -         0       847,947
 r26  trial: pass 3, upsizing     ECO3 (max RC)  +0.212  0         +0.061   -         0       847,947
 r26  trial, 1 antenna round      sign-off       +0.165  0         +0.040   -         0       847,947
+r27  RTL of 334af88, empty       global route   +0.142  0         +0.061   0         -       850,784
+r27  2 passes (0 and 1)          det. route 1   -       -         -        -         81,135  850,784
+r27  ECO pass 1, stopped         ECO pass 23    -       -         -        -         115     850,784
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -176,3 +179,7 @@ round on that trial: setup and hold are the least over both modes and all
 corners, and the DRC column counts the routing check's markers (its DRC did
 not finish).
 
+r27 (``runs/r27_saturation_resets.rst``) lays out the RTL of ``334af88``
+(b_k saturated, reset-value selects) from an empty build. Its ECO row is the
+router's own count after pass 23 of the first ECO pass, where it was stopped
+for time; that pass wrote no database, so the row has no slack.
