@@ -15,19 +15,22 @@ floorplan are in `doc/specification.rst`; ports and registers are in
 The design is **not signed off**. HEAD's RTL is commit `334af88`, which
 saturates the code-channel responses b_k on a 17-bit sum and holds the register
 file's outputs at their reset values, and STATUS and SLOTS at zero, while a
-synchronized reset is asserted. r27 (`runs/r27_saturation_resets.rst`) lays
-this RTL out from an empty build with HEAD's flow. It reached global routing with no overflow and with setup +0.142 ns and hold +0.061 ns at ss, but the router of its first ECO pass settled near 115 violations and was stopped after 23 passes for time, so r27 has no routed database without violations and no full sign-off run.
-Sign-off checks that need no finished route pass on this RTL and on r27's
-first-route netlist (table below); mutants catch 13 of 20 in control
-logic, against at least 14, and every survivor changes no output.
+synchronized reset is asserted. r27 (`runs/r27_saturation_resets.rst`) lays this
+RTL out from an empty build with HEAD's flow. It reached global routing with no
+overflow and with setup +0.142 ns and hold +0.061 ns at ss, but the router of
+its first ECO pass settled near 115 violations and was stopped after 23 passes
+for time, so r27 has no routed database without violations and no full sign-off
+run. Sign-off checks that need no finished route pass on this RTL and on r27's
+first-route netlist (table below); mutants catch 13 of 20 in control logic,
+against at least 14, and every survivor changes no output.
 
 The latest recorded sign-off run is r16's, on the RTL of `efdbc8a`
 (`runs/r16_signoff_pass.rst`): SIGNOFF FAIL with 21 checks passed. Of the runs
 after it (records in `runs/`, one row each in `runs/runs.rst`), r17 and r18
-worked on r16's database and r19 to r26 on the RTL of `06ce093`. Their side sign-off runs were not recorded;
-the last of them, on r26's trial database, passed slack at every corner and
-mode, LVS, routing, parasitics and clocks. The open items are in
-`signoff/pending`. `LANES` is 4.
+worked on r16's database and r19 to r26 on the RTL of `06ce093`. Their side
+sign-off runs were not recorded; the last of them, on r26's trial database,
+passed slack at every corner and mode, LVS, routing, parasitics and clocks. The
+open items are in `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
 After it, an RTL change needs a reason from a report, a review or a failing test,
