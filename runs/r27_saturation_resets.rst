@@ -138,6 +138,39 @@ count settled near 115. At that rate the remaining 41 passes would have taken
 the rest of the session, so the run was stopped at pass 23 (the router writes
 nothing before it returns). In r26 the same stage ended with 3 violations.
 
+A second copy of the run, from the same first route in its own build folder,
+bounded the pass to 17 router passes (``ECO_ITERATIONS=16``, 12 threads, with
+``ECO_PASSES=2`` so that the second pass frees the trunk nets that the first
+names). Its counts were the same as the first copy's, pass for pass, and it
+returned after pass 16 with 263 violations (``eco_drc.rpt``)::
+
+    154 Short met1, 62 Metal Spacing met1, 27 Short met2, 19 Metal Spacing met2, 1 met3
+    250 of 263 in x 1,500 to 2,500 um, y 750 to 1,000 um (lanes 2 and 3)
+    54 touch a trunk net (10 trunk nets named, freed by the next pass), 5 the supply
+
+So the pass does not stall on the held trunk but on met1 and met2 among the
+nets of lanes 2 and 3 at the middle of the band, west of the column that
+``make grt-headroom`` found congested in r22. That is a placement matter for
+the next run, to be judged at global routing with headroom on met1 and met2
+there before routing again.
+
+That copy's pass then wrote its database (stage time 9,269 s, sharing the
+machine with the first copy and with sign-off runs) with 0 open nets, and on
+its own extraction (maximum RC) at ss:
+
+=========================================  ===================
+figure                                     r27, ECO pass 1
+=========================================  ===================
+router violations, open nets               263, 0
+setup / hold at ss (ns)                    +0.004 / +0.073
+pins over slew or capacitance at ss        203
+nets over the antenna rule                 373
+=========================================  ===================
+
+Its second pass had started when the session ended and is lost with it, so
+r27 ends without a routed database free of violations, without an antenna
+round and without a sign-off run on its layout.
+
 Sign-off checks on this RTL
 ===========================
 

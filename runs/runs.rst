@@ -93,6 +93,7 @@ r26  trial, 1 antenna round      sign-off       +0.165  0         +0.040   -    
 r27  RTL of 334af88, empty       global route   +0.142  0         +0.061   0         -       850,784
 r27  2 passes (0 and 1)          det. route 1   -       -         -        -         81,135  850,784
 r27  ECO pass 1, stopped         ECO pass 23    -       -         -        -         115     850,784
+r27  copy, 17 router passes      ECO (max RC)   +0.004  0         +0.073   -         263     850,784
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -182,4 +183,6 @@ not finish).
 r27 (``runs/r27_saturation_resets.rst``) lays out the RTL of ``334af88``
 (b_k saturated, reset-value selects) from an empty build. Its ECO row is the
 router's own count after pass 23 of the first ECO pass, where it was stopped
-for time; that pass wrote no database, so the row has no slack.
+for time; that pass wrote no database, so the row has no slack. The copy row
+is the same pass from the same first route, bounded to 17 router passes, on
+its own extraction.

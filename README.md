@@ -19,10 +19,13 @@ synchronized reset is asserted. r27 (`runs/r27_saturation_resets.rst`) lays this
 RTL out from an empty build with HEAD's flow. It reached global routing with no
 overflow and with setup +0.142 ns and hold +0.061 ns at ss, but the router of
 its first ECO pass settled near 115 violations and was stopped after 23 passes
-for time, so r27 has no routed database without violations and no full sign-off
-run. Sign-off checks that need no finished route pass on this RTL and on r27's
-first-route netlist (table below); mutants catch 13 of 20 in control logic,
-against at least 14, and every survivor changes no output.
+for time. A copy of the pass bounded to 17 router passes returned 263
+violations, nearly all among the nets of lanes 2 and 3 at the middle of the
+band, with setup +0.004 ns and hold +0.073 ns at ss on its own extraction. r27
+therefore has no routed database without violations and no sign-off run on its
+layout. Sign-off checks that need no finished route pass on this RTL and on
+r27's first-route netlist (table below); mutants catch 13 of 20 in control
+logic, against at least 14, and every survivor changes no output.
 
 The latest recorded sign-off run is r16's, on the RTL of `efdbc8a`
 (`runs/r16_signoff_pass.rst`): SIGNOFF FAIL with 21 checks passed. Of the runs
@@ -81,9 +84,9 @@ notes (*Typical-only SRAM view*) describe.
 | global route with met3 and met4 held to 0.15 and 0.10 (`make grt-headroom`) | 0 | 280 edges, open | r22 (hub blockage trial), not run since |
 | setup / hold on global-route parasitics, ss | 0 | +0.142 ns / +0.061 ns | r27 |
 | reset synchronizer to the other domain's capture registers (`make reset-capture`) | 0 | func: setup +4.090 ns (`cfg_rst_n`, 379 endpoints) and +3.197 ns (`core_rst_n`, 33), hold +1.590 and +2.939 ns; scan: setup +3.155 and +2.344 ns (placement parasitics at ss); not run on extracted parasitics | `scripts/reset_capture.tcl` on r27's global-route database |
-| detailed route on met1 to met4 | clean | r27: the first ECO pass's router settled near 115 violations and was stopped after 23 passes, open; r26 trial (RTL of `06ce093`): 0 router violations, 0 open nets | r27 ECO stage log; side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
-| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | not reached in r27; r26 trial third pass: +0.212 / +0.061 ns, 48 pins over slew or capacitance | r26 ECO stage reports |
-| antennas | clean | not reached in r27 (358 nets after the first route); r26 trial: 19 nets after one antenna round | r27 route log; side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
+| detailed route on met1 to met4 | clean | r27: the first ECO pass's router settled near 115 violations and was stopped after 23 passes; a copy bounded to 17 passes returned 263 violations, 250 of them among the nets of lanes 2 and 3 at the middle of the band, and 0 open nets; open. r26 trial (RTL of `06ce093`): 0 router violations, 0 open nets | r27 ECO stage logs and `eco_drc.rpt`; side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
+| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | r27 first pass (17 router passes, 263 violations left): +0.004 / +0.073 ns, 203 pins over slew or capacitance; r26 trial third pass: +0.212 / +0.061 ns, 48 pins | r27 and r26 ECO stage reports |
+| antennas | clean | r27: 373 nets after the first ECO pass (flow's own check), no antenna round; r26 trial: 19 nets after one antenna round | r27 ECO stage log; side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
 | clock trunk on met3 and met4 at double width | all of it | r26 trial after one antenna round: 89.6% on met3 and met4, 10.4% on met1 and met2 (506 segments over 5 um); not reached in r27 | `runs/r26_clock_trunk.rpt` |
 | clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | ss: skew 1.079 ns, insertion 2.985 to 4.064 ns, open; tt: skew 0.619 ns, insertion 1.619 to 2.238 ns; not run since | `scripts/clock_latency.tcl` on the hand-off SPEF (r16) |
 | setup / hold on extracted parasitics, func (estimates at ss) | 0 | r26 trial: ss +0.165 / +0.121 ns, tt +3.786 / +0.097 ns, ff +4.614 / +0.040 ns; not reached in r27 | side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
