@@ -2,9 +2,9 @@
 # routing of what they changed, in up to five rounds, one round a process
 # (ANTENNA_ROUND, from flow/flow.mk): a second routing run with the trunk held
 # in one session stopped with DRT-0053 (flow/route_retry.tcl). Round 1 reads
-# the last ECO pass's database (ECO_LAST) and the later rounds the database
-# that the round before wrote. A round with nothing left to do writes
-# 8_3_antenna.done, and the rounds after it do not run.
+# the clearing stage's database (ECO_LAST, flow/eco_clear.tcl) and the later
+# rounds the database that the round before wrote. A round with nothing left
+# to do writes 8_3_antenna.done, and the rounds after it do not run.
 
 source flow/settings.tcl
 source flow/route_retry.tcl

@@ -40,7 +40,7 @@ ROUTE_ITERATIONS ?= 64
 ECO_ITERATIONS ?= 64
 AFTER_PLACE_TCL = $(STAGE_TCL) flow/timing.tcl $(SDC_FILES) $(GRADE_VIEWS)
 
-.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco3 eco-antenna finish gds flow check-floorplan handoff clock-report reset-capture
+.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco3 eco-clear eco-antenna finish gds flow check-floorplan handoff clock-report reset-capture
 
 grade:
 	@$(RUN_STAGE) grade build/grade/grade.sdc scripts/grade_settings.py $(KIT_VIEWS) -- \
@@ -173,13 +173,25 @@ eco3: eco2
 ECO_PASSES ?= 3
 ECO_LAST_TAG = $(word $(ECO_PASSES),eco eco2 eco3)
 ECO_LAST = $(word $(ECO_PASSES),8_2_eco 8_2_eco2 8_2_eco3)
-eco-antenna: $(ECO_LAST_TAG)
-	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_LAST=$(ECO_LAST) \
-	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS) input=$(ECO_LAST)" $(RUN_STAGE) eco_antenna $(FLOW_RESULTS)/8_3_antenna.odb \
-	    $(FLOW_RESULTS)/$(ECO_LAST).odb flow/eco_antenna.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/settings.tcl -- \
+# The router's last violations of the last ECO pass cleared by moving the cells
+# at each marker (flow/eco_clear.tcl); with none, the database goes on as it is.
+eco-clear: $(ECO_LAST_TAG)
+	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_LAST=$(ECO_LAST) ECO_DRC=$(ECO_LAST_TAG)_drc.rpt \
+	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS) input=$(ECO_LAST)" $(RUN_STAGE) eco_clear $(FLOW_RESULTS)/8_2_clear.odb \
+	    $(FLOW_RESULTS)/$(ECO_LAST).odb $(FLOW_BUILD)/reports/$(ECO_LAST_TAG)_drc.rpt flow/eco_clear.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/settings.tcl -- \
+	    bash -c 'for round in 1 2 3 4; do \
+	            CLEAR_ROUND=$$round openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_clear.tcl; status=$$?; \
+	            [ $$status -eq 3 ] || exit $$status; \
+	        done; echo "eco_clear: pins without an access point after four rounds"; exit 1'
+	@grep -sh "^clear: .*cells moved" $(FLOW_BUILD)/logs/eco_clear.log || true
+
+eco-antenna: eco-clear
+	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_LAST=8_2_clear \
+	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS) input=8_2_clear" $(RUN_STAGE) eco_antenna $(FLOW_RESULTS)/8_3_antenna.odb \
+	    $(FLOW_RESULTS)/8_2_clear.odb flow/eco_antenna.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/settings.tcl -- \
 	    bash -c 'set -e; rm -f $(FLOW_RESULTS)/8_3_antenna.done; \
 	        for round in 1 2 3 4 5; do \
-	            ANTENNA_ROUND=$$round ECO_DRC=$(ECO_LAST_TAG)_drc.rpt openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_antenna.tcl; \
+	            ANTENNA_ROUND=$$round ECO_DRC=clear_drc.rpt openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_antenna.tcl; \
 	            [ ! -e $(FLOW_RESULTS)/8_3_antenna.done ] || break; \
 	        done'
 	@grep -sh "^eco_antenna" $(FLOW_BUILD)/logs/eco_antenna.log || true
