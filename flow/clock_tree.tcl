@@ -343,6 +343,52 @@ proc spread_runs {prefix centre_x trunk_y step} {
     return $moved
 }
 
+# Tap buffers of one tap, spread along their rows. spread_runs leaves every tap
+# buffer of a tap at the tap's x, and legalisation stacked them into a column:
+# in r27 taps 3 and 4 had 26 and 27 clkbuf_16 within 20 x 50 um, their
+# double-width outputs left that column side by side, and 250 of the 263
+# violations that the first ECO pass's router could not resolve lay among the
+# lane nets around those two columns (runs/r27_saturation_resets.rst). The
+# buffers of each tap that share a row move apart, step um from each other and
+# centred on the tap, in the order of their loads' mean x, so that each output
+# leaves from near its loads' side. Returns the number of buffers moved.
+proc spread_taps {prefixes step} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set matched 0
+        foreach prefix $prefixes {
+            if {[regexp "^${prefix}_(\\d+)_(\\d+)\$" $name -> tap index]} { set matched 1; break }
+        }
+        if {!$matched} continue
+        set loads {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend loads [sink_item $iterm]
+        }
+        set mean_x [expr {[llength $loads] ? [lindex [centroid $loads] 0] : 0.0}]
+        set location [$inst getLocation]
+        dict lappend rows [list $tap [lindex $location 1]] [list $mean_x $inst [lindex $location 0]]
+    }
+    set moved 0
+    dict for {key members} $rows {
+        set members [lsort -real -index 0 $members]
+        set count [llength $members]
+        if {$count < 2} continue
+        set tap_x [expr {double([lindex $members 0 2]) / $dbu}]
+        set y [expr {double([lindex $key 1]) / $dbu}]
+        set slot 0
+        foreach member $members {
+            place_at [lindex $member 1] [expr {$tap_x + ($slot - ($count - 1) / 2.0) * $step}] $y
+            incr slot
+            incr moved
+        }
+    }
+    return $moved
+}
+
 # Late arrival of the rising core_clk edge at every register, latch and SRAM
 # clock pin, as scripts/clock_latency.tcl counts it: {pin arrival slew}, earliest first
 proc sink_arrivals {} {

@@ -156,6 +156,8 @@ puts "cts: trunk at y [format %.1f $trunk_y] um, [llength $first_inputs] first-l
 
 # each second-level run on a row of its own, 14 um apart
 puts "cts: [spread_runs clktree_1 $centre_x $trunk_y 14.0] second-level runs on rows of their own"
+# the tap buffers of each row side by side, 12 um apart
+puts "cts: [spread_taps {clktap clkearly} 12.0] tap buffers spread along their rows"
 
 # legalise the tree with the cells around it
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

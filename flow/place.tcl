@@ -87,12 +87,40 @@ set hot [odb::dbBlockage_create $block [expr {int(2300 * $dbu)}] [expr {int(1200
              [expr {int(2900 * $dbu)}] [$core yMax]]
 $hot setMaxDensity 50.0
 puts "place: partial blockage at [$hot getMaxDensity]% over the top of the centre column"
+# Partial blockages at half density where the clock tree's tap buffers will
+# stand (flow/cts.tcl: eight taps, each at the middle of one eighth of the core
+# width, on the trunk line halfway between the macro rows, with the tap buffers
+# on the second-level runs' rows within 150 um of it). In r27 the lane nets
+# around the two central taps' buffers were where the first ECO pass's router
+# stalled (runs/r27_saturation_resets.rst).
+set band_low [expr {double([$core yMin]) / $dbu}]
+set band_high [expr {double([$core yMax]) / $dbu}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] == [$core yMin]} {
+        set band_low [expr {max($band_low, double([$box yMax]) / $dbu)}]
+    } else {
+        set band_high [expr {min($band_high, double([$box yMin]) / $dbu)}]
+    }
+}
+set trunk_y [expr {($band_low + $band_high) / 2}]
+set tap_blocks {}
+for {set tap 0} {$tap < 8} {incr tap} {
+    set tap_x [expr {double([$core xMin]) / $dbu + double([$core dx]) / $dbu / 8.0 * ($tap + 0.5)}]
+    set tap_block [odb::dbBlockage_create $block [expr {int(($tap_x - 60) * $dbu)}] [expr {int(($trunk_y - 150) * $dbu)}] \
+                       [expr {int(($tap_x + 60) * $dbu)}] [expr {int(($trunk_y + 150) * $dbu)}]]
+    $tap_block setMaxDensity 50.0
+    lappend tap_blocks $tap_block
+}
+puts [format "place: partial blockages at 50%% around %d tap points on the trunk line at y %.1f um" [llength $tap_blocks] $trunk_y]
 set_placement_padding -global -left 1 -right 1
 global_placement -density 0.38
 set_placement_padding -global -left 0 -right 0
 # The detailed placer takes the blockage as a full one, so it guides the global
 # placer only.
 odb::dbBlockage_destroy $hot
+foreach tap_block $tap_blocks { odb::dbBlockage_destroy $tap_block }
 
 # The macros launch dout0 on the falling edge, so their read registers have half
 # a cycle and go beside the pins. The placer would draw them to their loads.
