@@ -167,9 +167,116 @@ pins over slew or capacitance at ss        203
 nets over the antenna rule                 373
 =========================================  ===================
 
-Its second pass had started when the session ended and is lost with it, so
-r27 ends without a routed database free of violations, without an antenna
-round and without a sign-off run on its layout.
+ECO passes 2 and 3
+==================
+
+The next session went on from that copy's database, which had survived in
+its build folder. Both passes ran with ``ECO_ITERATIONS=16`` on 8 threads
+(``make eco2``, then ``make eco3``, in the worktree of ``bf8a457``, whose
+flow is HEAD's at the time), beside the trial of ``runs/r28_tap_spread.rst``.
+
+========================================  =======================  =======================
+                                          pass 2                   pass 3
+========================================  =======================  =======================
+hold repair at ff (cells)                 18                       14
+leaves split                              3                        0
+cells added or resized                    141                      55
+nets rerouted                             3,271                    1,266
+trunk nets freed, held                    16, 111                  9, 118
+setup / hold at ss before rerouting (ns)  +0.128 / +0.122          +0.058 / +0.118
+router violations, open nets              70, 0                    32, 0
+setup / hold at ss, own extraction (ns)   -0.325 / +0.118          -0.068 / +0.116
+pins over slew or capacitance at ss       161                      84
+nets over the antenna rule                386                      386
+stage seconds                             4,449                    3,207
+========================================  =======================  =======================
+
+The router's violations after each of its 17 passes:
+
+- pass 2: 25,502, 5,991, 4,978, 2,089, 1,193, 770, 718, 663, 619, 559, 413,
+  283, 139, 138, 116, 86, 70
+- pass 3: 11,541, 3,300, 2,514, 1,186, 793, 655, 510, 437, 378, 295, 157,
+  129, 53, 44, 44, 36, 32
+
+Where the last violations lay:
+
+- pass 2: 62 of the 70 within 60 x 40 um of the columns of ``clkbuf_16`` tap
+  buffers of taps 3 (x 2,034 to 2,062 um, y 824 to 873 um) and 4 (x 2,614 to
+  2,642 um, y 726 to 775 um). There 26 and 27 tap buffers stand stacked, and
+  lane cells sit between them.
+- pass 3: 30 of the 32 within 80 um of the same two columns.
+
+Pass 3's setup miss is one path, from the input ``chest_valid`` to
+``u_front_end/chest_ready`` (-0.068 ns), whose nets the reroute lengthened.
+Pass 3's repair had left it at +0.058 ns before rerouting.
+
+Clearing stage
+==============
+
+Rerouting does not clear those spots, so the flow now moves the cells at each
+of the last markers (``make eco-clear``, ``flow/eco_clear.tcl``, ``a7cd14b``).
+On pass 3's database:
+
+- 32 markers gave nine keep-out boxes.
+- 75 cells moved out of them, at most 22 um.
+- 11 tap buffers in the boxes stayed.
+- Wires of 563 nets were removed around 400 cells.
+- The 5 trunk nets that the markers name were freed, and the rest of the
+  trunk was held.
+
+The first two trials of the stage stopped at one pin:
+
+- ``u_lanes/g_lane[2].u_lane/g_word[26].u_word_gate/u_icg_clone9/CLK``, a
+  leaf gate about 550 um from every box, had no access point (DRT-1231)
+  while the trunk was held.
+- ``flow/route_retry.tcl`` then routed on in the same session with the
+  trunk not held. Its counts fell only slowly (10,308 after the first pass,
+  2,208 after the tenth), so both trials were stopped.
+- The router found access to that pin once the trunk was not held, so held
+  trunk wires near it block it.
+- The stage now runs in rounds, each a process of its own. A held run that
+  stops at such a pin ends its round. The next round frees the trunk nets
+  with a wire within 20 um of the pin's cell (here ``clktap_3_1_clk``,
+  ``clktap_3_2_clk`` and ``clktap_3_4_clk``) and routes again with the rest
+  held.
+
+In round 2 the held route ended after its 24 passes (``ECO_ITERATIONS=24``,
+12 threads; stage 2,935 s over both rounds), with 0 open nets:
+
+  8,943, 2,770, 2,334, 1,472, 939, 645, 494, 367, 209, 180, 84, 27, 19, 19,
+  7, 7, 7, 7, 7, 6, 6, 6, 6, 6
+
+The 6 violations left are met1 spacing between lane 3's nets and one held
+trunk net, ``clktree_1_9_clk``, at tap 3. The router cannot move a held
+shape. The antenna stage frees that net in its first round.
+
+Commands, from ``/work/main`` at ``a7cd14b`` with the build folder of the
+copy::
+
+    make gds ROUTE_THREADS=12 ROUTE_ITERATIONS=1 ECO_ITERATIONS=24 ECO_PASSES=3 \
+        -o grade -o synth -o floorplan -o scan -o pdn -o place -o stitch \
+        -o place-repair -o cts -o hold -o grt -o route -o route-extract \
+        -o eco -o eco2 -o eco3
+
+A side sign-off run on the clearing stage's database (``--only
+parasitics,slack,electrical,clocks,routing``, a copy of the configuration
+with ``files.odb`` pointed at ``8_2_clear.odb``, not recorded) found that
+reroute detoured nets in lane 3:
+
+- setup -6.874 ns at ss (func), from ``u_lanes/g_lane[3].u_lane/mplier1[3]``
+  to ``sum_q2[5]``; 134 of 36,292 endpoints miss, by 387.9 ns in all. The
+  other 44 slack items pass.
+- 474 pins over the slew limit at ss (worst 10.4 ns at
+  ``u_lanes/g_lane[3].u_lane/wire1885/A``) and 18 over capacitance (worst
+  887 fF on ``_18963_/X``, against 140.1 fF). ``_18589_`` (805 fF) is one of
+  the 75 moved cells.
+
+So after its last violations were cleared, r27's layout missed setup by far
+more than pass 3 did. Another ECO pass on it would reroute the same lane 3
+nets beside the same tap column. The antenna stage had started its first
+round (386 nets over the rule, ``clktree_1_9_clk`` freed) and was stopped.
+r27's layout is left there, without GDS and without a sign-off run, for r28's
+placement (``runs/r28_tap_spread.rst``), whose first ECO pass did not stall.
 
 Sign-off checks on this RTL
 ===========================

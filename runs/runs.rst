@@ -94,6 +94,11 @@ r27  RTL of 334af88, empty       global route   +0.142  0         +0.061   0    
 r27  2 passes (0 and 1)          det. route 1   -       -         -        -         81,135  850,784
 r27  ECO pass 1, stopped         ECO pass 23    -       -         -        -         115     850,784
 r27  copy, 17 router passes      ECO (max RC)   +0.004  0         +0.073   -         263     850,784
+r27  ECO pass 2, 17 passes       ECO2 (max RC)  -0.325  -0.71     +0.118   -         70      850,784
+r27  ECO pass 3, 17 passes       ECO3 (max RC)  -0.068  -0.07     +0.116   -         32      850,784
+r27  clearing stage, 24 passes   det. route 24  -       -         -        -         6       850,784
+r28  tap buffers spread          global route   +0.140  0         +0.039   0         -       850,784
+r28  ECO pass 1, 25 passes       ECO (max RC)   -1.113  -2.03     -0.000   -         6       850,784
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -186,3 +191,10 @@ router's own count after pass 23 of the first ECO pass, where it was stopped
 for time; that pass wrote no database, so the row has no slack. The copy row
 is the same pass from the same first route, bounded to 17 router passes, on
 its own extraction.
+Passes 2 and 3 and the clearing stage went on from the copy's database. The
+clearing row is the router's count after its second round (its database has
+no extraction of its own).
+
+r28 (``runs/r28_tap_spread.rst``) is a trial of spread tap buffers from r27's
+power-grid database, in a worktree with the flow change of ``91aa6df``; its
+second ECO pass was started.

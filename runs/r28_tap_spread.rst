@@ -1,0 +1,79 @@
+=====================================================================
+r28: tap buffers spread along their rows (trial for the next layout)
+=====================================================================
+
+Why
+===
+
+In r27 the router of each ECO pass ended with its last violations beside the
+columns of tap buffers of the two central taps (``runs/r27_saturation_resets.rst``):
+
+- In CTS, ``spread_runs`` leaves every tap buffer of a tap at the tap's x, so
+  legalisation stacks them. Taps 3 and 4 had 26 and 27 ``clkbuf_16`` within
+  about 20 x 50 um. Their double-width outputs left that column side by side.
+- Lane cells stood between those buffers.
+- 250 of the 263 violations of the first ECO pass lay within about 150 um of
+  those two columns, and 62 of the 70 of the second within 20 um of them.
+- The cell area there was 0.40 to 0.51 of the sites, against a median of
+  0.37 over the core (50 um bins, r27's global-route database), so the
+  region is not unusually full. It is the column that crowds it.
+
+The change
+==========
+
+It was tried at ``3836b96`` and committed to the flow at ``91aa6df``.
+
+- ``flow/cts.tcl``, ``flow/clock_tree.tcl``: ``spread_taps``. The tap buffers
+  of each tap that share a row move apart, 12 um from each other and centred
+  on the tap. They are ordered by the mean x of their loads.
+- ``flow/place.tcl``: partial blockages at 50% density, 120 x 300 um, at each
+  of the eight tap points on the trunk line. They take effect during global
+  placement only.
+
+The run
+=======
+
+``make eco ROUTE_THREADS=8 ROUTE_ITERATIONS=1 ECO_ITERATIONS=24`` in a
+worktree at ``3836b96`` with the change applied (the diff of ``91aa6df``'s
+flow files), from r27's synthesis, floorplan,
+scan and power-grid databases (same RTL, ``334af88``). It ran beside r27's
+second and third ECO passes, which shared the machine.
+
+=====================================================  ==========================  ==========================
+figure                                                 r28                         r27
+=====================================================  ==========================  ==========================
+placement repair, ss (placement RC, ideal clocks)      -0.697 ns                   -0.465 ns
+tap buffers (taps 0 to 7)                              8, 8, 17, 28, 28, 11, 4, 3  6, 7, 17, 26, 27, 11, 4, 3
+clock arrivals at the tree stage, every sink, ss       3.397 to 3.864 ns, skew     3.219 to 3.874 ns, skew
+                                                       0.467 ns                    0.655 ns
+setup / hold after hold repair, ss                     +0.053 / +0.054 ns          +0.054 / +0.064 ns
+global route: overflow, setup / hold at ss             0, +0.140 / +0.039 ns       0, +0.142 / +0.061 ns
+first route (passes 0 and 1): violations, seconds      78,163, 2,779 (8 threads)   81,135, 1,888 (13 threads)
+ECO pass 1: router passes, violations when it ended    25 (bound 24), 6            17 (bound 16), 263
+ECO pass 1: stage seconds                              4,150 (8 threads)           9,269 (12 threads)
+=====================================================  ==========================  ==========================
+
+The router's violations after each pass of r28's first ECO pass:
+
+  120,771, 78,392, 75,438, 18,811, 4,353, 1,764, 954, 430, 201, 99, 23, 21,
+  19, 19, 6, 6, 6, 14, 8, 8, 8, 6, 6, 6, 6
+
+After 17 passes r28 had 6 and r27's copy 263. All six that r28 left touch a
+trunk net (three on ``clkroot_clk``), and the next ECO pass frees those nets.
+
+The pass's reroute cost setup time:
+
+- Before rerouting: +0.246 ns on its own repair.
+- After: -1.113 ns at ss on its own extraction, and 26 pins left over the
+  slew or capacitance limit.
+- The second and third ECO passes repair on that extraction, as they did in
+  r27 (-0.325 ns to +0.058 ns before routing). They were not run here.
+
+Conclusion
+==========
+
+The change removes the stall that held r27's router near its tap columns. From
+``91aa6df`` it is part of the flow, and r28's databases go on as the next
+layout: the worktree was moved to that commit, whose flow files are those of
+the trial, and its second ECO pass was started from the first pass's
+database. ECO2_RESULTS

@@ -15,17 +15,26 @@ floorplan are in `doc/specification.rst`; ports and registers are in
 The design is **not signed off**. HEAD's RTL is commit `334af88`, which
 saturates the code-channel responses b_k on a 17-bit sum and holds the register
 file's outputs at their reset values, and STATUS and SLOTS at zero, while a
-synchronized reset is asserted. r27 (`runs/r27_saturation_resets.rst`) lays this
-RTL out from an empty build with HEAD's flow. It reached global routing with no
-overflow and with setup +0.142 ns and hold +0.061 ns at ss, but the router of
-its first ECO pass settled near 115 violations and was stopped after 23 passes
-for time. A copy of the pass bounded to 17 router passes returned 263
-violations, nearly all among the nets of lanes 2 and 3 at the middle of the
-band, with setup +0.004 ns and hold +0.073 ns at ss on its own extraction. r27
-therefore has no routed database without violations and no sign-off run on its
-layout. Sign-off checks that need no finished route pass on this RTL and on
-r27's first-route netlist (table below); mutants catch 13 of 20 in control
-logic, against at least 14, and every survivor changes no output.
+synchronized reset is asserted. No layout of this RTL has reached GDS or a
+sign-off run yet.
+
+- **r27** (`runs/r27_saturation_resets.rst`) laid it out with the flow of
+  `bf8a457`. Every ECO pass's router stalled beside the stacked tap buffers
+  of the two central clock taps: 263, 70 and 32 violations after passes 1 to
+  3. The new clearing stage (`make eco-clear`, `a7cd14b`) moved the cells at
+  those markers and left 6 violations, all against one held trunk net. But
+  its reroute detoured lane 3's nets: a side sign-off run on that database
+  gives setup -6.874 ns at ss and 474 pins over the slew limit. r27 was left
+  there.
+- **r28** (`runs/r28_tap_spread.rst`) spreads each tap's buffers along their
+  rows and keeps the placer at half density around the tap points (flow of
+  `91aa6df`). From the same synthesis, its first ECO pass reached 6
+  violations in 25 router passes, but missed setup by 1.113 ns at ss on its
+  own extraction. Its second ECO pass goes on from there.
+
+Sign-off checks that need no layout pass on this RTL (table below, recorded
+with `--record --only`). Mutants catch 13 of 20 in control logic, against at
+least 14, and every survivor changes no output.
 
 The latest recorded sign-off run is r16's, on the RTL of `efdbc8a`
 (`runs/r16_signoff_pass.rst`): SIGNOFF FAIL with 21 checks passed. Of the runs
@@ -71,34 +80,34 @@ notes (*Typical-only SRAM view*) describe.
 |---|---|---|---|
 | slot cycles, 16 codes, W = 32, one pass, 4 lanes | 40,000 | 37,709 (workload), 37,710 (latency) | bench `+test=workload`, `+test=latency`, RTL of `334af88` |
 | slot cycles, two passes, W = 32 | one slot (54,000) where stated | 63,662 at K = 16 and 4 lanes; keeps the slot rate up to K = 13 at 4 lanes and K = 14 at 5 lanes | bench `+test=two_pass_rate`, RTL of `334af88` (commit `c018dc7`) |
-| bench, design, lock (sign-off) | pass | PASS: 15 runs, and the extra runs `latency`, `crossing_reset`, `port_reset`, `pair_stall` and `saturation` | sign-off `--only` on the RTL of `334af88` (commit `bf8a457`), not recorded |
+| bench, design, lock (sign-off) | pass | PASS: 15 runs, and the extra runs `latency`, `crossing_reset`, `port_reset`, `pair_stall` and `saturation` | sign-off `--only lock,design,bench,coverage,mutants --record` at `a7cd14b` (RTL of `334af88`) |
 | own bench, with the random-start runs (`--x-initial-edge`) | pass | 20 of 20 PASS | `make bench`, RTL of `334af88`; random start with seeds 1 to 40 for each reset passed on the RTL of `06ce093` |
-| mutants (sign-off) | 26 of 30; 14 of 20 in control logic | 28 of 30; 13 of 20 in control logic (65%), open: every survivor changes no output (*Verification notes*) | sign-off `--only` on the RTL of `334af88` (commit `bf8a457`), not recorded |
-| line and branch coverage | 90% | 99.2% lines, 98.2% branches | sign-off `--only` on the RTL of `334af88` (commit `bf8a457`), not recorded |
+| mutants (sign-off) | 26 of 30; 14 of 20 in control logic | 28 of 30; 13 of 20 in control logic (65%), open: every survivor changes no output (*Verification notes*) | sign-off `--only` at `a7cd14b` (RTL of `334af88`) |
+| line and branch coverage | 90% | 99.2% lines, 98.2% branches | sign-off `--only` at `a7cd14b` (RTL of `334af88`) |
 | soft-symbol error against exact MMSE | -20 dB | -26.3 dB (workload); -9.3 dB (echo), -9.6 dB (strong late echo), -14.7 dB (16 codes on separate channels), open | `model/accuracy.py`; remedies in `runs/r08_steady_state.rst` |
 | cells | ceiling 250,000 | 128,346 (123,206 logic, 16,076 flops, 311 clock gates) | synthesis in r27 |
 | outline | frozen at RTL freeze | die 4,666.24 x 1,564.00 um, core 4,646.00 x 1,534.08 um | floorplan and scan check (r27) |
-| clock arrivals at the clock-tree stage, ss, late arrival over every sink | 0.7 ns skew, 4.0 ns insertion | 3.219 to 3.874 ns over 16,086 sinks, skew 0.655 ns, worst clock-pin slew 0.239 ns (estimates, placement parasitics) | r27 |
-| setup / hold after the tree and hold repair, placement parasitics, ss | 0 | +0.054 ns / +0.064 ns | r27 |
-| global route overflow | 0 | 0 edges | r27 |
+| clock arrivals at the clock-tree stage, ss, late arrival over every sink | 0.7 ns skew, 4.0 ns insertion | r28: 3.397 to 3.864 ns over 16,086 sinks, skew 0.467 ns, worst clock-pin slew 0.235 ns; r27: 3.219 to 3.874 ns, skew 0.655 ns (estimates, placement parasitics) | r28, r27 |
+| setup / hold after the tree and hold repair, placement parasitics, ss | 0 | r28: +0.053 ns / +0.054 ns; r27: +0.054 ns / +0.064 ns | r28, r27 |
+| global route overflow | 0 | 0 edges | r28, r27 |
 | global route with met3 and met4 held to 0.15 and 0.10 (`make grt-headroom`) | 0 | 280 edges, open | r22 (hub blockage trial), not run since |
-| setup / hold on global-route parasitics, ss | 0 | +0.142 ns / +0.061 ns | r27 |
+| setup / hold on global-route parasitics, ss | 0 | r28: +0.140 ns / +0.039 ns; r27: +0.142 ns / +0.061 ns | r28, r27 |
 | reset synchronizer to the other domain's capture registers (`make reset-capture`) | 0 | func: setup +4.090 ns (`cfg_rst_n`, 379 endpoints) and +3.197 ns (`core_rst_n`, 33), hold +1.590 and +2.939 ns; scan: setup +3.155 and +2.344 ns (placement parasitics at ss); not run on extracted parasitics | `scripts/reset_capture.tcl` on r27's global-route database |
-| detailed route on met1 to met4 | clean | r27: the first ECO pass's router settled near 115 violations and was stopped after 23 passes; a copy bounded to 17 passes returned 263 violations, 250 of them among the nets of lanes 2 and 3 at the middle of the band, and 0 open nets; open. r26 trial (RTL of `06ce093`): 0 router violations, 0 open nets | r27 ECO stage logs and `eco_drc.rpt`; side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
-| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | r27 first pass (17 router passes, 263 violations left): +0.004 / +0.073 ns, 203 pins over slew or capacitance; r26 trial third pass: +0.212 / +0.061 ns, 48 pins | r27 and r26 ECO stage reports |
-| antennas | clean | r27: 373 nets after the first ECO pass (flow's own check), no antenna round; r26 trial: 19 nets after one antenna round | r27 ECO stage log; side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
-| clock trunk on met3 and met4 at double width | all of it | r26 trial after one antenna round: 89.6% on met3 and met4, 10.4% on met1 and met2 (506 segments over 5 um); not reached in r27 | `runs/r26_clock_trunk.rpt` |
+| detailed route on met1 to met4 | clean | r28: 6 violations after the first ECO pass (25 router passes), all touching a trunk net, 0 open nets, open; r27: 263, 70 and 32 after ECO passes 1 to 3 (17 router passes each), beside the stacked tap buffers of taps 3 and 4, and 6 after the clearing stage, against one held trunk net. r26 trial (RTL of `06ce093`): 0 router violations, 0 open nets | r28 and r27 ECO and clearing stage reports (`runs/r28_tap_spread.rst`, `runs/r27_saturation_resets.rst`) |
+| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | r28 first pass: -1.113 / -0.000 ns, 26 pins over slew or capacitance, open; r27 third pass: -0.068 / +0.116 ns, 84 pins; r26 trial third pass: +0.212 / +0.061 ns, 48 pins | r28 and r27 ECO stage reports |
+| antennas | clean | r27: 386 nets after the third ECO pass (flow's own check); its antenna stage was stopped in round 1; r26 trial: 19 nets after one antenna round | r27 ECO stage report; side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
+| clock trunk on met3 and met4 at double width | all of it | r26 trial after one antenna round: 89.6% on met3 and met4, 10.4% on met1 and met2 (506 segments over 5 um); not reached in r27 or r28 | `runs/r26_clock_trunk.rpt` |
 | clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | ss: skew 1.079 ns, insertion 2.985 to 4.064 ns, open; tt: skew 0.619 ns, insertion 1.619 to 2.238 ns; not run since | `scripts/clock_latency.tcl` on the hand-off SPEF (r16) |
-| setup / hold on extracted parasitics, func (estimates at ss) | 0 | r26 trial: ss +0.165 / +0.121 ns, tt +3.786 / +0.097 ns, ff +4.614 / +0.040 ns; not reached in r27 | side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
-| setup / hold on extracted parasitics, scan (estimates at ss) | 0 | r26 trial: ss +4.909 / +0.121 ns, tt +7.331 / +0.097 ns, ff +8.253 / +0.040 ns; not reached in r27 | side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
-| slew and capacitance, port buffers | 0.75 ns, Liberty; a buffer at each port | r26 trial: 70 pins over the slew limit at ss (worst 1.62 ns), 11 at tt, 2 over capacitance at ss, open; not reached in r27 | side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
-| clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns core, 0.75 ns cfg | r26 trial: PASS, every item of the clocks check; not reached in r27 | side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
+| setup / hold on extracted parasitics, func (estimates at ss) | 0 | r26 trial: ss +0.165 / +0.121 ns, tt +3.786 / +0.097 ns, ff +4.614 / +0.040 ns; r27 clearing stage's database: ss setup -6.874 ns (lane 3 nets detoured by its reroute), the other 44 slack items pass; not reached in r28 | side sign-off runs on r26's trial database (RTL of `06ce093`) and r27's clearing stage's database, not recorded |
+| setup / hold on extracted parasitics, scan (estimates at ss) | 0 | r26 trial: ss +4.909 / +0.121 ns, tt +7.331 / +0.097 ns, ff +8.253 / +0.040 ns; not reached in r27 or r28 | side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
+| slew and capacitance, port buffers | 0.75 ns, Liberty; a buffer at each port | r26 trial: 70 pins over the slew limit at ss (worst 1.62 ns), 11 at tt, 2 over capacitance at ss, open; r27 clearing stage's database: 474 pins over the slew limit at ss (worst 10.4 ns), 236 at tt, 18 over capacitance at ss; not reached in r28 | side sign-off runs on r26's trial database (RTL of `06ce093`) and r27's clearing stage's database, not recorded |
+| clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns core, 0.75 ns cfg | r26 trial: PASS, every item of the clocks check; not reached in r27 or r28 | side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
 | scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 2,009 flops (16,072), 1 lockup latch | stitch stage (r27) |
 | scan shift through all 8 chains, routed netlist | pass | SCAN PASS on r16's netlist; not run since | `make scan-check` (r16) |
 | scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r16 netlist: CAPTURE PASS (0 mismatches, 128 masked, 3,257 flops changed by the capture), mutant CAPTURE FAIL (11 mismatches); not run on r27 | `make scan-capture` at commit `13931b0` (r16) |
 | four-state reset check | no unknown control output | PASS | `make reset-xcheck`, RTL of `334af88` |
 | macros, sdc, exceptions, corners, parasitics, crossings, structure, placement, grid, gate-level simulation, equivalence, RTL against the final netlist | pass | structure, crossings, equivalence, RTL against the netlist, gate-level simulation (24 runs), size, placement, macros, corners, sdc, constrained and exceptions PASS; grid fails there only because the supply pins of late cells are joined at the finish stage; parasitics not run on r27 | sign-off `--only` on r27's first-route database, not recorded |
-| DRC, LVS | clean | r26 trial: LVS clean, DRC not finished; not reached in r27 | side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
+| DRC, LVS | clean | r26 trial: LVS clean, DRC not finished; not reached in r27 or r28 | side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
 | power, IR drop (estimates) | 8 mW a macro; 3% | 169.3 mW (workload, tt) on r27's first route; IR not judged there (late cells' supply pins are joined at the finish stage); r16: 164.0 mW, 0.27% on VPWR and VGND | sign-off `--only` on r27's first-route database, not recorded; sign-off (r16) |
 | full sign-off verdict | SIGNOFF PASS | not run on r27; the latest recorded run, r16's, is SIGNOFF FAIL with 21 checks passed | `signoff run` with `--record` (r16) |
 
@@ -175,7 +184,7 @@ clone.
 | `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, the routed database written as soon as the router returns; then every net checked for opens from the database's geometry (`flow/net_opens.tcl`): trunk runs that the router wrote as zero-length paths are written again, a net still open is routed again, and the stage fails if one stays open; then extraction and its report. The repair leaves the weakest buffers out and sizes up, for up to four rounds, the driver of every pin that it leaves over the slew or capacitance limit (`flow/eco_upsize.tcl`). Every detailed routing run holds the routed clock trunk (`flow/trunk_hold.tcl`), after freeing trunk nets that short or crowd each other or the supply |
 | `make eco2` | the same repair again on the first pass's own extraction (`8_2_eco2.odb`), after freeing the trunk nets that the first pass's last router violations name |
 | `make eco3` | the same repair a third time, on the second pass's own extraction (`8_2_eco3.odb`); its repair and reroute are small, so few nets come out of it detoured |
-| `make eco-clear` | on the last ECO pass's routed database (`ECO_PASSES`, three by default): every marker of its router's violation report, grown by 3 um, becomes a keep-out box; the cells in the boxes, except the clock tree's buffers and gates, are legalised out of them with every other cell locked; their nets, their neighbours' nets and the nets that the markers name are routed again with the rest of the trunk held (`flow/eco_clear.tcl`). With no marker the database goes on unchanged |
+| `make eco-clear` | on the last ECO pass's routed database (`ECO_PASSES`, three by default): every marker of its router's violation report, grown by 3 um, becomes a keep-out box; the cells in the boxes, except the clock tree's buffers and gates, are legalised out of them with every other cell locked; their nets, their neighbours' nets and the nets that the markers name are routed again with the rest of the trunk held (`flow/eco_clear.tcl`). A held run that stops at a pin without an access point ends its round; the next round frees the trunk nets within 20 um of that pin's cell and routes again held (up to four rounds). With no marker the database goes on unchanged. In r27 it left 6 violations but detoured lane 3's nets (setup -6.874 ns at ss), and the flow runs no repair after it yet |
 | `make eco-antenna` | antenna repair on the clearing stage's routed database: up to five rounds of diodes and incremental detailed routing, each round a process of its own that first frees the trunk nets of the last run's violations and of trunk conflicts, the database written after each (`8_3_antenna.odb`) |
 | `make handoff` | GDS, abstract LEF with met1 to met4 blocked, Liberty (derated) and SPEF at ss, tt and ff (one session a corner), netlists with and without supply pins, and the SDC of each mode in `build/handoff` |
 | `make clock-report` | insertion delay and skew over every sink at ss and tt, and the trunk's wiring by layer and width |
@@ -194,4 +203,6 @@ Detailed routing takes `ROUTE_THREADS` and `ROUTE_ITERATIONS` (default 8 and
 64); the ECO stage routes with `ROUTE_THREADS` and `ECO_ITERATIONS` (default
 64), so a bounded first route goes on there. Since the thread count is part of
 the route stage's command, later targets need the same settings to keep its
-result. r27 used `ROUTE_THREADS=13 ROUTE_ITERATIONS=1`.
+result. r27's first route used `ROUTE_THREADS=13 ROUTE_ITERATIONS=1`, and its
+later passes the settings in its record; r28 used `ROUTE_THREADS=8
+ROUTE_ITERATIONS=1 ECO_ITERATIONS=24`.
