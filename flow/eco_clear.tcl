@@ -79,19 +79,38 @@ if {![file exists $drc_in]} { fail "$drc_in is missing" }
 set channel [open $drc_in]
 set text [read $channel]
 close $channel
+# A marker that names a trunk net is left to that net's freeing: the antenna
+# stage frees every trunk net that this stage's report names before it
+# routes, and the router can then move the trunk wire itself. Only markers
+# between other nets get a keep-out box, since each box's reroute can detour
+# nets (r27: setup -6.874 ns at ss after 75 cells moved for 32 markers, 10 of
+# which named a trunk net).
+set trunk_names [trunk_to_hold]
 set markers {}
 set named {}
+set trunk_markers 0
 foreach chunk [lrange [split [string map [list "violation type:" "\x01"] $text] "\x01"] 1 end] {
     if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $chunk -> x0 y0 x1 y1]} {
         fail "a marker of $drc_in has no bounding box: [string range $chunk 0 200]"
     }
-    lappend markers [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    set nets {}
     foreach {match net} [regexp -all -inline {net:(\S+)} $chunk] {
-        set net [string map {\\ ""} $net]
+        lappend nets [string map {\\ ""} $net]
+    }
+    set on_trunk 0
+    foreach net $nets {
+        if {$net in $trunk_names} { set on_trunk 1 }
+    }
+    if {$on_trunk} {
+        incr trunk_markers
+        continue
+    }
+    lappend markers [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    foreach net $nets {
         if {$net ni $named} { lappend named $net }
     }
 }
-puts "$tag: [llength $markers] markers in $drc_in, [llength $named] nets named"
+puts "$tag: [llength $markers] markers in $drc_in without a trunk net, [llength $named] nets named; $trunk_markers markers with a trunk net left to its freeing"
 if {![llength $markers]} {
     write_db $result_dir/8_2_clear.odb
     file copy -force $drc_in $report_dir/${tag}_drc.rpt

@@ -184,7 +184,7 @@ clone.
 | `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, the routed database written as soon as the router returns; then every net checked for opens from the database's geometry (`flow/net_opens.tcl`): trunk runs that the router wrote as zero-length paths are written again, a net still open is routed again, and the stage fails if one stays open; then extraction and its report. The repair leaves the weakest buffers out and sizes up, for up to four rounds, the driver of every pin that it leaves over the slew or capacitance limit (`flow/eco_upsize.tcl`). Every detailed routing run holds the routed clock trunk (`flow/trunk_hold.tcl`), after freeing trunk nets that short or crowd each other or the supply |
 | `make eco2` | the same repair again on the first pass's own extraction (`8_2_eco2.odb`), after freeing the trunk nets that the first pass's last router violations name |
 | `make eco3` | the same repair a third time, on the second pass's own extraction (`8_2_eco3.odb`); its repair and reroute are small, so few nets come out of it detoured |
-| `make eco-clear` | on the last ECO pass's routed database (`ECO_PASSES`, three by default): every marker of its router's violation report, grown by 3 um, becomes a keep-out box; the cells in the boxes, except the clock tree's buffers and gates, are legalised out of them with every other cell locked; their nets, their neighbours' nets and the nets that the markers name are routed again with the rest of the trunk held (`flow/eco_clear.tcl`). A held run that stops at a pin without an access point ends its round; the next round frees the trunk nets within 20 um of that pin's cell and routes again held (up to four rounds). With no marker the database goes on unchanged. In r27 it left 6 violations but detoured lane 3's nets (setup -6.874 ns at ss), and the flow runs no repair after it yet |
+| `make eco-clear` | on the last ECO pass's routed database (`ECO_PASSES`, three by default): every marker of its router's violation report that names no trunk net, grown by 3 um, becomes a keep-out box (a marker with a trunk net is left to the antenna stage, which frees that net); the cells in the boxes, except the clock tree's buffers and gates, are legalised out of them with every other cell locked; their nets, their neighbours' nets and the nets that the markers name are routed again with the rest of the trunk held (`flow/eco_clear.tcl`). A held run that stops at a pin without an access point ends its round; the next round frees the trunk nets within 20 um of that pin's cell and routes again held (up to four rounds). With no marker the database goes on unchanged. In r27 it left 6 violations but detoured lane 3's nets (setup -6.874 ns at ss), and the flow runs no repair after it yet |
 | `make eco-antenna` | antenna repair on the clearing stage's routed database: up to five rounds of diodes and incremental detailed routing, each round a process of its own that first frees the trunk nets of the last run's violations and of trunk conflicts, the database written after each (`8_3_antenna.odb`) |
 | `make handoff` | GDS, abstract LEF with met1 to met4 blocked, Liberty (derated) and SPEF at ss, tt and ff (one session a corner), netlists with and without supply pins, and the SDC of each mode in `build/handoff` |
 | `make clock-report` | insertion delay and skew over every sink at ss and tt, and the trunk's wiring by layer and width |
