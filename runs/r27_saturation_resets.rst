@@ -278,6 +278,11 @@ round (386 nets over the rule, ``clktree_1_9_clk`` freed) and was stopped.
 r27's layout is left there, without GDS and without a sign-off run, for r28's
 placement (``runs/r28_tap_spread.rst``), whose first ECO pass did not stall.
 
+From ``60f98d2`` the clearing stage boxes only the markers that name no trunk
+net, and leaves the others to the antenna stage, which frees the trunk nets
+that the report names. On pass 3's report that boxes 22 of the 32 markers and
+moves 40 cells, at most 14 um (dry run with ``CLEAR_DRY=1``, no routing).
+
 Sign-off checks on this RTL
 ===========================
 
