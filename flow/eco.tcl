@@ -208,29 +208,16 @@ if {$eco_in eq "8_route"} {
 }
 free_trunk_conflicts $tag
 
-# detailed routing, past pins without an access point, then again for nets
-# left open (flow/route_retry.tcl)
+# Detailed routing with the trunk held, in rounds (flow/route_retry.tcl,
+# held_route_round): a round that stops at pins without an access point ends
+# this process with status 3, and flow/route_resume.tcl goes on from the
+# database written before routing. Then nets left open, checks
+# (flow/eco_tail.tcl).
 set iterations [expr {[info exists ::env(ECO_ITERATIONS)] ? $::env(ECO_ITERATIONS) : 64}]
-set message [route_retry $report_dir/${tag}_drc.rpt $iterations $tag]
+set message [held_route_round $report_dir/${tag}_drc.rpt $iterations $tag \
+    $result_dir/${eco_out}_prepared.odb $result_dir/${eco_out}_pins.txt]
 if {$message ne ""} { fail "detailed_route: $message" }
-
-# The routed database is written before any check: r17 lost a clean route to
-# the antenna round's error and r18 to check_placement, after 2 h 45 min each.
-write_db $result_dir/$eco_out.odb
-set message [route_open_nets $report_dir/${tag}_drc.rpt $iterations $tag]
-write_db $result_dir/$eco_out.odb
-if {$message ne ""} { fail $message }
-
-# The tie-cell padding serves legalisation only. Global routing's antenna
-# repair placed diodes beside three SRAM tie cells (r18), which the padding
-# check then refused although the cells were legal; sign-off's DRC judges
-# their neighbours.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_macros
-if {[catch { check_placement -verbose -report_file_name $report_dir/${tag}_check.rpt } message]} {
-    fail "check_placement: $message"
-}
-check_antennas -report_file $report_dir/${tag}_antenna_before.rpt
+source flow/eco_tail.tcl
 
 # The antenna repair after routing is a stage of its own (flow/eco_antenna.tcl),
 # so that a change to it does not route the repair again.

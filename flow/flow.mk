@@ -120,13 +120,23 @@ route-extract: route
 	    $(FLOW_RESULTS)/8_route.odb flow/extract.tcl $(STAGE_TCL) -- \
 	    env EXTRACT_STAGE=8_route $(OPENROAD_RUN) flow/extract.tcl
 
+# An ECO pass's detailed routing in rounds, one process a round: flow/eco.tcl
+# ends with status 3 when its held routing stops at pins without an access
+# point, and flow/route_resume.tcl goes on from there (flow/route_retry.tcl,
+# held_route_round), at most four rounds in all.
+ECO_ROUTE_ROUNDS = status=0; openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl || status=$$?; \
+	    round=2; while [ $$status -eq 3 ] && [ $$round -le 4 ]; do \
+	        status=0; ROUTE_ROUND=$$round openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route_resume.tcl || status=$$?; \
+	        round=$$((round + 1)); \
+	    done; [ $$status -eq 0 ];
+
 eco: route-extract
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco $(FLOW_RESULTS)/8_2_eco.odb \
-	    $(FLOW_RESULTS)/8_route.odb $(FLOW_RESULTS)/8_route.spef flow/eco_hold.tcl flow/eco.tcl flow/eco_leaves.tcl flow/eco_ties.tcl flow/eco_upsize.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    $(FLOW_RESULTS)/8_route.odb $(FLOW_RESULTS)/8_route.spef flow/eco_hold.tcl flow/eco.tcl flow/eco_tail.tcl flow/route_resume.tcl flow/eco_leaves.tcl flow/eco_ties.tcl flow/eco_upsize.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
 	    bash -c 'set -e; rm -f $(FLOW_RESULTS)/8_2_eco_hold_ff.odb $(FLOW_RESULTS)/8_2_eco_hold_ff.txt; \
 	        $(OPENROAD_RUN) flow/eco_hold.tcl; \
-	        openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl; \
+	        $(ECO_ROUTE_ROUNDS) \
 	        rm -f $(FLOW_RESULTS)/8_2_eco_hold_ff.odb; \
 	        EXTRACT_STAGE=8_2_eco $(OPENROAD_RUN) flow/extract.tcl; \
 	        $(OPENROAD_RUN) flow/eco_report.tcl'
@@ -136,11 +146,11 @@ eco: route-extract
 eco2: eco
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco2 $(FLOW_RESULTS)/8_2_eco2.odb \
-	    $(FLOW_RESULTS)/8_2_eco.odb $(FLOW_RESULTS)/8_2_eco.spef flow/eco_hold.tcl flow/eco.tcl flow/eco_leaves.tcl flow/eco_ties.tcl flow/eco_upsize.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    $(FLOW_RESULTS)/8_2_eco.odb $(FLOW_RESULTS)/8_2_eco.spef flow/eco_hold.tcl flow/eco.tcl flow/eco_tail.tcl flow/route_resume.tcl flow/eco_leaves.tcl flow/eco_ties.tcl flow/eco_upsize.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
 	    bash -c 'set -e; export ECO_IN=8_2_eco ECO_OUT=8_2_eco2 ECO_TAG=eco2 ECO_FREE_DRC=eco_drc.rpt; \
 	        rm -f $(FLOW_RESULTS)/8_2_eco2_hold_ff.odb $(FLOW_RESULTS)/8_2_eco2_hold_ff.txt; \
 	        $(OPENROAD_RUN) flow/eco_hold.tcl; \
-	        openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl; \
+	        $(ECO_ROUTE_ROUNDS) \
 	        rm -f $(FLOW_RESULTS)/8_2_eco2_hold_ff.odb; \
 	        EXTRACT_STAGE=8_2_eco2 $(OPENROAD_RUN) flow/extract.tcl; \
 	        $(OPENROAD_RUN) flow/eco_report.tcl'
@@ -151,11 +161,11 @@ eco2: eco
 eco3: eco2
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco3 $(FLOW_RESULTS)/8_2_eco3.odb \
-	    $(FLOW_RESULTS)/8_2_eco2.odb $(FLOW_RESULTS)/8_2_eco2.spef flow/eco_hold.tcl flow/eco.tcl flow/eco_leaves.tcl flow/eco_ties.tcl flow/eco_upsize.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    $(FLOW_RESULTS)/8_2_eco2.odb $(FLOW_RESULTS)/8_2_eco2.spef flow/eco_hold.tcl flow/eco.tcl flow/eco_tail.tcl flow/route_resume.tcl flow/eco_leaves.tcl flow/eco_ties.tcl flow/eco_upsize.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
 	    bash -c 'set -e; export ECO_IN=8_2_eco2 ECO_OUT=8_2_eco3 ECO_TAG=eco3 ECO_FREE_DRC=eco2_drc.rpt; \
 	        rm -f $(FLOW_RESULTS)/8_2_eco3_hold_ff.odb $(FLOW_RESULTS)/8_2_eco3_hold_ff.txt; \
 	        $(OPENROAD_RUN) flow/eco_hold.tcl; \
-	        openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl; \
+	        $(ECO_ROUTE_ROUNDS) \
 	        rm -f $(FLOW_RESULTS)/8_2_eco3_hold_ff.odb; \
 	        EXTRACT_STAGE=8_2_eco3 $(OPENROAD_RUN) flow/extract.tcl; \
 	        $(OPENROAD_RUN) flow/eco_report.tcl'

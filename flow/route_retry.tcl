@@ -99,3 +99,97 @@ proc route_open_nets {drc_report iterations tag} {
         if {$message ne ""} { return "detailed_route after removing open nets' wires: $message" }
     }
 }
+
+# Held routing in rounds, one process a round. A held run that stops at pins
+# without an access point (DRT-1231) does not go on with the trunk not held in
+# the same session: in r27's clearing stage and r28's second ECO pass that run
+# fell only to 2,208 violations in ten passes and to 4,922 in twelve. Instead
+# the round writes its database before routing (prepared) and the pins
+# (pins_file) and ends the process with status 3; the next round
+# (flow/route_resume.tcl) frees the trunk nets with a wire within 20 um of
+# each such pin's cell, and the pin's own net, and routes again held. In a
+# trial on r27, the router found access to such a pin once the trunk near it
+# was not held. Returns an empty string when the router finished, else its
+# message.
+proc held_route_round {drc_report iterations tag prepared pins_file} {
+    write_db $prepared
+    set held [trunk_to_hold]
+    set before [trunk_signature $held]
+    hold_trunk $tag
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    release_trunk $tag
+    if {[trunk_signature $held] ne $before} { return "the router changed a held trunk net's wire" }
+    if {!$failed} {
+        set blocked [trunk_nets_in_report $drc_report $held]
+        if {[llength $blocked]} {
+            puts "$tag: held trunk nets in the router's last violations, freed at the next routing run: $blocked"
+        }
+        file delete -force $prepared $pins_file
+        return ""
+    }
+    set pins {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+        lappend pins $pin
+    }
+    if {![llength $pins]} { return $message }
+    set channel [open $pins_file w]
+    puts $channel [join $pins "\n"]
+    close $channel
+    puts "$tag: routing round stopped at pins without an access point: $pins"
+    exit 3
+}
+
+# The trunk nets with a wire within margin_um of the cell of each pin in
+# pins_file lose their wires, and so does each pin's own net (not a trunk
+# net's). Returns the names of the trunk nets freed.
+proc free_trunk_near_pins {pins_file margin_um tag} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    if {![file exists $pins_file]} { error "free_trunk_near_pins: $pins_file is missing" }
+    set channel [open $pins_file]
+    set pins [split [string trim [read $channel]] "\n"]
+    close $channel
+    set margin [expr {round($margin_um * $dbu)}]
+    set freed {}
+    foreach pin $pins {
+        # the router prints the name with its brackets escaped; the database
+        # may hold it either way
+        set split [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$split - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+        if {$inst eq "NULL"} { error "free_trunk_near_pins: cell of $pin not found" }
+        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        if {$iterm eq "NULL"} { error "free_trunk_near_pins: $pin not found" }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set b [$inst getBBox]
+        set x0 [expr {[$b xMin] - $margin}]; set y0 [expr {[$b yMin] - $margin}]
+        set x1 [expr {[$b xMax] + $margin}]; set y1 [expr {[$b yMax] + $margin}]
+        foreach trunk [trunk_to_hold] {
+            set wire [[$block findNet $trunk] getWire]
+            if {$wire eq "NULL"} continue
+            foreach shape [trunk_wire_shapes $wire] {
+                if {[lindex $shape 0] eq "rect"} {
+                    lassign [lrange $shape 2 5] sx0 sy0 sx1 sy1
+                } else {
+                    lassign [lrange $shape 3 4] sx0 sy0
+                    set sx1 $sx0; set sy1 $sy0
+                }
+                if {$sx0 <= $x1 && $x0 <= $sx1 && $sy0 <= $y1 && $y0 <= $sy1} {
+                    odb::dbWire_destroy $wire
+                    lappend freed $trunk
+                    break
+                }
+            }
+        }
+    }
+    puts "$tag: [llength $pins] pins without an access point: $pins; trunk nets within $margin_um um freed: $freed"
+    return $freed
+}
