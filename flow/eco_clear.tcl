@@ -152,9 +152,7 @@ proc overlaps {inst box} {
     expr {[$b xMin] < $x1 && $x0 < [$b xMax] && [$b yMin] < $y1 && $y0 < [$b yMax]}
 }
 # a buffer of the clock trunk: a pin on a trunk net (double-width rule), whose
-# wires the routing runs hold. Leaf gates, feeders and registers may move: a
-# leaf gate that stayed in a box in a trial on r27's third pass lost the
-# access to its clock pin once its neighbours' wires were removed (DRT-1231).
+# wires the routing runs hold. Leaf gates, feeders and registers may move.
 proc clock_cell {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -259,10 +257,10 @@ foreach inst [$block getInsts] {
     }
 }
 # A clock net below the trunk (a feeder's or a leaf gate's) loses its wire only
-# when one of its pins moved: in a trial on r27's third pass, the wire of a
-# feeder named in a marker was removed, and the router found no access point
-# on the clock pin of one of its 21 gates (DRT-1231), which sent the routing
-# on without the trunk held (flow/route_retry.tcl).
+# when one of its pins moved, so that the fewest clock pins need new access.
+# (In the trials on r27's third pass a leaf gate's clock pin about 550 um from
+# every box had no access point (DRT-1231) with this rule and without it; the
+# rounds below get past such a pin.)
 foreach inst $movers { set is_mover([$inst getName]) 1 }
 proc removable {net moved} {
     if {$net eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} { return 0 }

@@ -107,9 +107,10 @@ proc route_open_nets {drc_report iterations tag} {
 # the round writes its database before routing (prepared) and the pins
 # (pins_file) and ends the process with status 3; the next round
 # (flow/route_resume.tcl) frees the trunk nets with a wire within 20 um of
-# each such pin's cell, and the pin's own net, and routes again held. In a
-# trial on r27, the router found access to such a pin once the trunk near it
-# was not held. Returns an empty string when the router finished, else its
+# each such pin's cell, and the pin's own net, and routes again held. In
+# r27's clearing stage (three trunk nets freed) and r28's second ECO pass
+# (none within 20 um, only the pin's net's wire removed) the second round got
+# past its pin. Returns an empty string when the router finished, else its
 # message.
 proc held_route_round {drc_report iterations tag prepared pins_file} {
     write_db $prepared

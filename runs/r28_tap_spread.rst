@@ -76,4 +76,40 @@ The change removes the stall that held r27's router near its tap columns. From
 ``91aa6df`` it is part of the flow, and r28's databases go on as the next
 layout: the worktree was moved to that commit, whose flow files are those of
 the trial, and its second ECO pass was started from the first pass's
-database. ECO2_RESULTS
+database.
+
+Second ECO pass
+===============
+
+The first attempt (8 threads, ``ECO_ITERATIONS=24``):
+
+- Its repair gave +0.083 ns / +0.035 ns at ss before rerouting (5 cells for
+  hold at ff, 118 added or resized). It removed the wires of 2,657 nets and
+  freed 4 trunk nets (``clkroot_clk`` among them).
+- Its held routing stopped at once at a pin without an access point
+  (``u_sequencer/state[3]/RESET_B``, DRT-1231).
+- ``flow/route_retry.tcl`` then routed on in the same session with the trunk
+  not held: 24,412 violations after the first pass, then 9,370, 8,399, 6,167,
+  5,429, 5,071, 4,976, 4,960, 4,950, 4,950, 4,922 and 4,922.
+- It was stopped there, and its database was not written.
+
+From ``861c5bd`` the ECO passes route held in rounds, one process a round
+(``held_route_round`` in ``flow/route_retry.tcl``, ``flow/route_resume.tcl``).
+A round that stops at such a pin ends with status 3. The next round frees the
+trunk nets within 20 um of that pin's cell and routes again held.
+
+The pass was started again with that flow, on 12 threads (``make eco2
+ROUTE_THREADS=12 ROUTE_ITERATIONS=1 ECO_ITERATIONS=24``, the earlier stages
+kept with ``-o``):
+
+- Its repair was the same as the first attempt's.
+- Round 1 stopped at the same pin and ended with status 3.
+- Round 2 found no trunk net within 20 um of that cell. It removed the wire
+  of the pin's own net (``core_reset_leaf_2_3_net``), got past pin access
+  and routed with the whole trunk held: 19,597 violations after its first
+  pass.
+- It was still routing when the session had to land, so its database was
+  not written.
+- Whether the held trunk or the kept wire of the pin's net stopped round 1
+  is not known. In r27's clearing stage round 2 did both (three trunk nets
+  freed) and also got past its pin.

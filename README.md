@@ -30,7 +30,12 @@ sign-off run yet.
   rows and keeps the placer at half density around the tap points (flow of
   `91aa6df`). From the same synthesis, its first ECO pass reached 6
   violations in 25 router passes, but missed setup by 1.113 ns at ss on its
-  own extraction. Its second ECO pass goes on from there.
+  own extraction. Its second ECO pass stopped at a pin without an access
+  point with the trunk held, went on unheld and stalled at 4,922
+  violations. The ECO passes now route held in rounds (`861c5bd`). Started
+  again that way, the pass got past that pin in its second round and was
+  routing held (19,597 violations after its first router pass) when this
+  session had to land.
 
 Sign-off checks that need no layout pass on this RTL (table below, recorded
 with `--record --only`). Mutants catch 13 of 20 in control logic, against at
@@ -181,7 +186,7 @@ clone.
 |---|---|
 | `make signoff` | the level from a clean checkout to GDS and the hand-off views, then `signoff run` into `build/signoff-full` and the project's own checks (clock reports, reset capture paths, floorplan and scan check, scan shift, scan capture, four-state reset check); each runs even when one before it fails |
 | `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco3 eco-clear eco-antenna finish gds`; `ECO_PASSES=1` or `2` leaves out the later ECO passes |
-| `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, the routed database written as soon as the router returns; then every net checked for opens from the database's geometry (`flow/net_opens.tcl`): trunk runs that the router wrote as zero-length paths are written again, a net still open is routed again, and the stage fails if one stays open; then extraction and its report. The repair leaves the weakest buffers out and sizes up, for up to four rounds, the driver of every pin that it leaves over the slew or capacitance limit (`flow/eco_upsize.tcl`). Every detailed routing run holds the routed clock trunk (`flow/trunk_hold.tcl`), after freeing trunk nets that short or crowd each other or the supply |
+| `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, the routed database written as soon as the router returns; then every net checked for opens from the database's geometry (`flow/net_opens.tcl`): trunk runs that the router wrote as zero-length paths are written again, a net still open is routed again, and the stage fails if one stays open; then extraction and its report. The repair leaves the weakest buffers out and sizes up, for up to four rounds, the driver of every pin that it leaves over the slew or capacitance limit (`flow/eco_upsize.tcl`). Every detailed routing run holds the routed clock trunk (`flow/trunk_hold.tcl`), after freeing trunk nets that short or crowd each other or the supply. The routing runs in rounds, one process a round: a round that stops at a pin without an access point ends, and the next (`flow/route_resume.tcl`) frees the trunk nets within 20 um of that pin's cell and routes again held, up to four rounds |
 | `make eco2` | the same repair again on the first pass's own extraction (`8_2_eco2.odb`), after freeing the trunk nets that the first pass's last router violations name |
 | `make eco3` | the same repair a third time, on the second pass's own extraction (`8_2_eco3.odb`); its repair and reroute are small, so few nets come out of it detoured |
 | `make eco-clear` | on the last ECO pass's routed database (`ECO_PASSES`, three by default): every marker of its router's violation report that names no trunk net, grown by 3 um, becomes a keep-out box (a marker with a trunk net is left to the antenna stage, which frees that net); the cells in the boxes, except the clock tree's buffers and gates, are legalised out of them with every other cell locked; their nets, their neighbours' nets and the nets that the markers name are routed again with the rest of the trunk held (`flow/eco_clear.tcl`). A held run that stops at a pin without an access point ends its round; the next round frees the trunk nets within 20 um of that pin's cell and routes again held (up to four rounds). With no marker the database goes on unchanged. In r27 it left 6 violations but detoured lane 3's nets (setup -6.874 ns at ss), and the flow runs no repair after it yet |
