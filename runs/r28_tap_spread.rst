@@ -108,8 +108,16 @@ kept with ``-o``):
   of the pin's own net (``core_reset_leaf_2_3_net``), got past pin access
   and routed with the whole trunk held: 19,597 violations after its first
   pass.
-- It was still routing when the session had to land, so its database was
-  not written.
+- After 13 router passes it ended with **0 violations** and 0 open nets:
+  19,597, 4,226, 3,483, 952, 324, 231, 144, 76, 56, 56, 29, 29, 0.
+- Stage time: 2,533 s over both rounds.
+- On its own extraction at ss: setup -0.766 ns (TNS -3.598 ns), hold
+  +0.056 ns. Its repair had left +0.083 ns before rerouting.
+- 132 pins over the slew or capacitance limit, and 384 nets over the
+  antenna rule (the flow's own check).
+
+The third ECO pass repairs on this extraction. It, the clearing and antenna
+stages, GDS and sign-off are the next steps.
 - Whether the held trunk or the kept wire of the pin's net stopped round 1
   is not known. In r27's clearing stage round 2 did both (three trunk nets
   freed) and also got past its pin.

@@ -99,6 +99,7 @@ r27  ECO pass 3, 17 passes       ECO3 (max RC)  -0.068  -0.07     +0.116   -    
 r27  clearing stage, 24 passes   det. route 24  -       -         -        -         6       850,784
 r28  tap buffers spread          global route   +0.140  0         +0.039   0         -       850,784
 r28  ECO pass 1, 25 passes       ECO (max RC)   -1.113  -2.03     -0.000   -         6       850,784
+r28  ECO pass 2, held rounds    ECO2 (max RC)  -0.766  -3.60     +0.056   -         0       850,784
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -196,5 +197,5 @@ clearing row is the router's count after its second round (its database has
 no extraction of its own).
 
 r28 (``runs/r28_tap_spread.rst``) is a trial of spread tap buffers from r27's
-power-grid database, in a worktree with the flow change of ``91aa6df``; its
-second ECO pass was started.
+power-grid database, in a worktree with the flow change of ``91aa6df``; its second ECO pass
+ran at ``861c5bd`` in held rounds.

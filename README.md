@@ -33,9 +33,10 @@ sign-off run yet.
   own extraction. Its second ECO pass stopped at a pin without an access
   point with the trunk held, went on unheld and stalled at 4,922
   violations. The ECO passes now route held in rounds (`861c5bd`). Started
-  again that way, the pass got past that pin in its second round and was
-  routing held (19,597 violations after its first router pass) when this
-  session had to land.
+  again that way, the pass got past that pin in its second round and ended
+  with 0 violations and 0 open nets after 13 router passes, at setup
+  -0.766 ns and hold +0.056 ns at ss on its own extraction. The third pass,
+  antenna, GDS and sign-off are next.
 
 Sign-off checks that need no layout pass on this RTL (table below, recorded
 with `--record --only`). Mutants catch 13 of 20 in control logic, against at
@@ -98,8 +99,8 @@ notes (*Typical-only SRAM view*) describe.
 | global route with met3 and met4 held to 0.15 and 0.10 (`make grt-headroom`) | 0 | 280 edges, open | r22 (hub blockage trial), not run since |
 | setup / hold on global-route parasitics, ss | 0 | r28: +0.140 ns / +0.039 ns; r27: +0.142 ns / +0.061 ns | r28, r27 |
 | reset synchronizer to the other domain's capture registers (`make reset-capture`) | 0 | func: setup +4.090 ns (`cfg_rst_n`, 379 endpoints) and +3.197 ns (`core_rst_n`, 33), hold +1.590 and +2.939 ns; scan: setup +3.155 and +2.344 ns (placement parasitics at ss); not run on extracted parasitics | `scripts/reset_capture.tcl` on r27's global-route database |
-| detailed route on met1 to met4 | clean | r28: 6 violations after the first ECO pass (25 router passes), all touching a trunk net, 0 open nets, open; r27: 263, 70 and 32 after ECO passes 1 to 3 (17 router passes each), beside the stacked tap buffers of taps 3 and 4, and 6 after the clearing stage, against one held trunk net. r26 trial (RTL of `06ce093`): 0 router violations, 0 open nets | r28 and r27 ECO and clearing stage reports (`runs/r28_tap_spread.rst`, `runs/r27_saturation_resets.rst`) |
-| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | r28 first pass: -1.113 / -0.000 ns, 26 pins over slew or capacitance, open; r27 third pass: -0.068 / +0.116 ns, 84 pins; r26 trial third pass: +0.212 / +0.061 ns, 48 pins | r28 and r27 ECO stage reports |
+| detailed route on met1 to met4 | clean | r28: 0 violations and 0 open nets after the second ECO pass (6 after the first), before its third pass and antenna repair; r27: 263, 70 and 32 after ECO passes 1 to 3 (17 router passes each), beside the stacked tap buffers of taps 3 and 4, and 6 after the clearing stage, against one held trunk net. r26 trial (RTL of `06ce093`): 0 router violations, 0 open nets | r28 and r27 ECO and clearing stage reports (`runs/r28_tap_spread.rst`, `runs/r27_saturation_resets.rst`) |
+| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | r28 second pass: -0.766 / +0.056 ns, 132 pins over slew or capacitance, open; r28 first pass: -1.113 / -0.000 ns, 26 pins; r27 third pass: -0.068 / +0.116 ns, 84 pins; r26 trial third pass: +0.212 / +0.061 ns, 48 pins | r28 and r27 ECO stage reports |
 | antennas | clean | r27: 386 nets after the third ECO pass (flow's own check); its antenna stage was stopped in round 1; r26 trial: 19 nets after one antenna round | r27 ECO stage report; side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
 | clock trunk on met3 and met4 at double width | all of it | r26 trial after one antenna round: 89.6% on met3 and met4, 10.4% on met1 and met2 (506 segments over 5 um); not reached in r27 or r28 | `runs/r26_clock_trunk.rpt` |
 | clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | ss: skew 1.079 ns, insertion 2.985 to 4.064 ns, open; tt: skew 0.619 ns, insertion 1.619 to 2.238 ns; not run since | `scripts/clock_latency.tcl` on the hand-off SPEF (r16) |
