@@ -115,9 +115,9 @@ kept with ``-o``):
   +0.056 ns. Its repair had left +0.083 ns before rerouting.
 - 132 pins over the slew or capacitance limit, and 384 nets over the
   antenna rule (the flow's own check).
-
-The third ECO pass repairs on this extraction. It, the clearing and antenna
-stages, GDS and sign-off are the next steps.
 - Whether the held trunk or the kept wire of the pin's net stopped round 1
   is not known. In r27's clearing stage round 2 did both (three trunk nets
   freed) and also got past its pin.
+
+The third ECO pass repairs on this extraction. It, the clearing and antenna
+stages, GDS and sign-off are the next steps.

@@ -99,7 +99,7 @@ r27  ECO pass 3, 17 passes       ECO3 (max RC)  -0.068  -0.07     +0.116   -    
 r27  clearing stage, 24 passes   det. route 24  -       -         -        -         6       850,784
 r28  tap buffers spread          global route   +0.140  0         +0.039   0         -       850,784
 r28  ECO pass 1, 25 passes       ECO (max RC)   -1.113  -2.03     -0.000   -         6       850,784
-r28  ECO pass 2, held rounds    ECO2 (max RC)  -0.766  -3.60     +0.056   -         0       850,784
+r28  ECO pass 2, held rounds     ECO2 (max RC)  -0.766  -3.60     +0.056   -         0       850,784
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
