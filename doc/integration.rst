@@ -130,9 +130,10 @@ Chips may come at any rate up to one word a cycle. At the real chip rate one wor
 arrives about every 62.5 cycles. The estimates of a slot may come before, during
 or after its chips. ``chest_ready`` stays low until the previous slot has finished,
 so the estimator must be able to hold its words for up to one slot time. This
-holds for one pass, and for two passes up to K = 13 at W = 32 (4 lanes). Two
-passes at a larger K fall behind the slot rate, so ``samp_ready`` holds the chip
-source and the next slot's estimates wait longer than one slot.
+holds for one pass, and for two passes at W = 32 up to K = 13 with 4 lanes and
+K = 14 with 5 lanes. Two passes at a larger K fall behind the slot rate, so
+``samp_ready`` holds the chip source and the next slot's estimates wait longer
+than one slot.
 ``sym_ready`` may stay low for any time, and the schedule stops until the output
 drains.
 

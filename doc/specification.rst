@@ -277,10 +277,15 @@ shadow of that slot's sample bank.
    next pair's matched filter, and the next slot or pass, starts only once the
    symbol output has read every d word of the pair. A long ``sym_ready`` stall
    therefore stops the schedule instead of overwriting symbols not yet sent.
-#. The slot is done once its last soft symbol has been taken, or, for a dropped
-   slot, once all its chips and estimates are in. On that edge the sample bank is
-   released, the tail is marked valid (invalid for a dropped slot), SLOTS counts
-   it and BUSY falls.
+#. The slot is done once its last regeneration has finished and the symbol
+   output has read its last d word. Up to four of its soft symbols can still
+   wait in the output queue then, and it is done at most 40 cycles after its
+   last soft symbol is taken with 4 lanes, and 56 with 5 (both at K = 1; bench
+   sweep of K = 1 to 16 and W = 1 to 32, run record *Slot done after the last
+   soft symbol*). A dropped slot is done on the second edge after its last chip
+   or on the fourth after its last estimate, whichever is later. On that edge
+   the sample bank is released, the tail is marked valid (invalid for a dropped
+   slot), SLOTS counts it and BUSY falls.
 
 No bank is read and written in the same cycle. A slot's code-channel and Cholesky
 banks hold its data until its last regeneration, so the next slot starts its
