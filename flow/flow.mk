@@ -195,13 +195,24 @@ eco-clear: $(ECO_LAST_TAG)
 	        done; echo "eco_clear: pins without an access point after four rounds"; exit 1'
 	@grep -sh "^clear: .*cells moved" $(FLOW_BUILD)/logs/eco_clear.log || true
 
+# A round whose held routing stops at pins without an access point (status 3)
+# is resumed with ANTENNA_RESUME (flow/eco_antenna.tcl), at most three times.
 eco-antenna: eco-clear
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_LAST=8_2_clear \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS) input=8_2_clear" $(RUN_STAGE) eco_antenna $(FLOW_RESULTS)/8_3_antenna.odb \
 	    $(FLOW_RESULTS)/8_2_clear.odb flow/eco_antenna.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/settings.tcl -- \
-	    bash -c 'set -e; rm -f $(FLOW_RESULTS)/8_3_antenna.done; \
+	    bash -c 'rm -f $(FLOW_RESULTS)/8_3_antenna.done $(FLOW_RESULTS)/8_3_antenna_prepared.odb $(FLOW_RESULTS)/8_3_antenna_pins.txt; \
 	        for round in 1 2 3 4 5; do \
-	            ANTENNA_ROUND=$$round ECO_DRC=clear_drc.rpt openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_antenna.tcl; \
+	            status=0; ANTENNA_ROUND=$$round ECO_DRC=clear_drc.rpt openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_antenna.tcl || status=$$?; \
+	            resume=1; while [ $$status -eq 3 ] && [ $$resume -le 3 ]; do \
+	                status=0; ANTENNA_RESUME=1 ANTENNA_ROUND=$$round ECO_DRC=clear_drc.rpt openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_antenna.tcl || status=$$?; \
+	                resume=$$((resume + 1)); \
+	            done; \
+	            if [ $$status -eq 3 ]; then \
+	                echo "eco_antenna: ROUND FAILED in round $$round, pins without an access point after four routing runs; the database of the round before stands"; \
+	                echo "round $$round failed: pins without an access point after four routing runs" > $(FLOW_RESULTS)/8_3_antenna.done; \
+	                rm -f $(FLOW_RESULTS)/8_3_antenna_prepared.odb $(FLOW_RESULTS)/8_3_antenna_pins.txt; \
+	            elif [ $$status -ne 0 ]; then exit $$status; fi; \
 	            [ ! -e $(FLOW_RESULTS)/8_3_antenna.done ] || break; \
 	        done'
 	@grep -sh "^eco_antenna" $(FLOW_BUILD)/logs/eco_antenna.log || true
