@@ -174,16 +174,33 @@ foreach inst [$block getInsts] {
 # changed: in r22 every trunk net lost its wire here, and the reroute left 65
 # of them open (flow/net_opens.tcl). A trunk pin that the router then cannot
 # reach still loses its wire in route_retry.
+# With ECO_NEIGHBOUR_SPAN (um) set, a neighbour's net whose pins span more
+# than that (width plus height of their box) keeps its wire too: in r28's
+# third pass such a net, of 13 loads over 507 x 54 um, lost its wire for a
+# neighbour and came back with three times its wire capacitance, the pass's
+# worst path. A pin of such a net that the router then cannot reach stops the
+# round (DRT-1231), and the next round removes that net's wire
+# (flow/route_resume.tcl).
+set span_limit [expr {[info exists ::env(ECO_NEIGHBOUR_SPAN)] ? $::env(ECO_NEIGHBOUR_SPAN) * $micron : 0}]
 foreach inst $changed { set is_changed([$inst getName]) 1 }
 set rerouted 0
 set kept_trunk 0
+set kept_long 0
 foreach inst $touched {
+    set neighbour [expr {![info exists is_changed([$inst getName])]}]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
-        if {[$net getNonDefaultRule] ne "NULL" && ![info exists is_changed([$inst getName])]} {
+        if {[$net getNonDefaultRule] ne "NULL" && $neighbour} {
             incr kept_trunk
             continue
+        }
+        if {$span_limit > 0 && $neighbour} {
+            set span [$net getTermBBox]
+            if {[$span dx] + [$span dy] > $span_limit} {
+                incr kept_long
+                continue
+            }
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -192,7 +209,7 @@ foreach inst $touched {
         }
     }
 }
-puts "$tag: wires of $rerouted nets removed around [llength $touched] cells; $kept_trunk trunk pins kept their nets' wires"
+puts "$tag: wires of $rerouted nets removed around [llength $touched] cells; $kept_trunk trunk pins kept their nets' wires; $kept_long neighbour pins on nets over the span limit kept theirs"
 global_route -end_incremental -allow_congestion
 # Trunk nets that the last pass's routing left in violations with other nets
 # are routed again here (flow/trunk_hold.tcl, flow/route_retry.tcl), and so

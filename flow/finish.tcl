@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 
-read_db $result_dir/8_3_antenna.odb
+read_db $result_dir/[expr {[info exists ::env(FINISH_IN)] ? $::env(FINISH_IN) : "8_3_antenna"}].odb
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 if {[catch { check_placement -verbose -report_file_name $report_dir/final_check.rpt } message]} {
     fail "check_placement after filler: $message"

@@ -40,7 +40,7 @@ ROUTE_ITERATIONS ?= 64
 ECO_ITERATIONS ?= 64
 AFTER_PLACE_TCL = $(STAGE_TCL) flow/timing.tcl $(SDC_FILES) $(GRADE_VIEWS)
 
-.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco3 eco-clear eco-antenna finish gds flow check-floorplan handoff clock-report reset-capture
+.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco3 eco-clear eco-antenna eco-final finish gds flow check-floorplan handoff clock-report reset-capture
 
 grade:
 	@$(RUN_STAGE) grade build/grade/grade.sdc scripts/grade_settings.py $(KIT_VIEWS) -- \
@@ -217,9 +217,31 @@ eco-antenna: eco-clear
 	        done'
 	@grep -sh "^eco_antenna" $(FLOW_BUILD)/logs/eco_antenna.log || true
 
-finish: eco-antenna
-	@QT_QPA_PLATFORM=offscreen $(RUN_STAGE) finish $(FLOW_RESULTS)/final.def \
-	    $(FLOW_RESULTS)/8_3_antenna.odb flow/finish.tcl $(STAGE_TCL) -- $(OPENROAD_RUN) flow/finish.tcl
+# A last repair pass on the antenna stage's database and its own extraction,
+# as the ECO passes do, but a neighbour's net whose pins span more than 50 um
+# keeps its wire (ECO_NEIGHBOUR_SPAN, flow/eco.tcl), so that the pass reroutes
+# few long nets. ECO_FINAL = 0 leaves it out, and finish then reads the
+# antenna stage's database.
+ECO_FINAL ?= 1
+FINISH_IN = $(if $(filter 1,$(ECO_FINAL)),8_4_final,8_3_antenna)
+FINISH_AFTER = $(if $(filter 1,$(ECO_FINAL)),eco-final,eco-antenna)
+eco-final: eco-antenna
+	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
+	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco_final $(FLOW_RESULTS)/8_4_final.odb \
+	    $(FLOW_RESULTS)/8_3_antenna.odb flow/eco_hold.tcl flow/eco.tcl flow/eco_tail.tcl flow/route_resume.tcl flow/eco_leaves.tcl flow/eco_ties.tcl flow/eco_upsize.tcl flow/clock_tree.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    bash -c 'set -e; export ECO_IN=8_3_antenna ECO_OUT=8_4_final ECO_TAG=final ECO_FREE_DRC=eco_antenna_drc.rpt ECO_NEIGHBOUR_SPAN=50; \
+	        EXTRACT_STAGE=8_3_antenna $(OPENROAD_RUN) flow/extract.tcl; \
+	        rm -f $(FLOW_RESULTS)/8_4_final_hold_ff.odb $(FLOW_RESULTS)/8_4_final_hold_ff.txt; \
+	        $(OPENROAD_RUN) flow/eco_hold.tcl; \
+	        $(ECO_ROUTE_ROUNDS) \
+	        rm -f $(FLOW_RESULTS)/8_4_final_hold_ff.odb; \
+	        EXTRACT_STAGE=8_4_final $(OPENROAD_RUN) flow/extract.tcl; \
+	        $(OPENROAD_RUN) flow/eco_report.tcl'
+	@grep -sh "^final" $(FLOW_BUILD)/reports/final_timing.rpt | tail -2 || true
+
+finish: $(FINISH_AFTER)
+	@QT_QPA_PLATFORM=offscreen FINISH_IN=$(FINISH_IN) STAGE_SETTINGS="input=$(FINISH_IN)" $(RUN_STAGE) finish $(FLOW_RESULTS)/final.def \
+	    $(FLOW_RESULTS)/$(FINISH_IN).odb flow/finish.tcl $(STAGE_TCL) -- $(OPENROAD_RUN) flow/finish.tcl
 
 gds: finish
 	@$(RUN_STAGE) gds $(FLOW_RESULTS)/final.gds \

@@ -119,5 +119,38 @@ kept with ``-o``):
   is not known. In r27's clearing stage round 2 did both (three trunk nets
   freed) and also got past its pin.
 
-The third ECO pass repairs on this extraction. It, the clearing and antenna
-stages, GDS and sign-off are the next steps.
+Third ECO pass
+==============
+
+At ``7d6bc3d`` (flow files as at ``861c5bd``), 12 threads (``make eco3
+ROUTE_THREADS=12 ECO_ITERATIONS=24``, the earlier stages kept with ``-o``),
+on the second pass's database and extraction:
+
+- Hold at ff: 3 cells. One leaf gate split
+  (``u_lanes/g_lane[3].u_lane/g_word[15].u_word_gate/u_icg_clone5``, 0.260 ns
+  of clock-pin slew at ss).
+- Upsizing took 43 pins over the slew or capacitance limit to 38 (2 drivers);
+  6 drivers at their strongest size were buffered, leaving 2.
+- 46 cells added or resized; the wires of 1,092 nets around 662 cells
+  removed; the trunk held (133 nets). No round stopped at a pin.
+- Before rerouting: setup **+0.062 ns**, hold +0.056 ns at ss.
+- Router passes: 9,485, 1,882, 1,553, 603, 274, 143, 60, 27, 27, 3, 2, 2, 2,
+  2, 2, 4, 2, 2, 2, 2, 2, 2 (bound 24). The last 2 lie against the held
+  trunk nets ``clktap_2_16_clk`` and ``clktree_1_9_clk``, which the antenna
+  stage frees. 0 open nets. Stage time 1,480 s.
+- On its own extraction at ss: setup **-0.627 ns** (TNS -2.024 ns), hold
+  +0.119 ns; 77 pins over the slew or capacitance limit (pass 2: 132).
+
+The reroute again cost the repair's margin. The worst path (``u_lanes/m_two2[1]``
+to ``u_lanes/b3[2][24]``) runs through ``u_lanes/_35861_``, a ``buf_6`` with 13
+loads spread over 507 x 54 um. Its net lost its wire because one of its loads
+stood within 3 um of a changed cell, and came back with 0.459 pF of wire, against
+0.156 pF on the second pass's extraction: 1.56 ns of slew and 1.15 ns of delay
+on that stage alone. The pins over the slew limit are mostly on that net and
+on lane 2's nets beside it. The pass removes the wires of every net of a cell
+within 3 um of a change, since a neighbour's old pin access is otherwise
+rejected (DRT-1231); on long nets with many loads that rule costs more than it
+saves. It is not changed in this layout.
+
+The clearing stage found no marker without a trunk net and wrote the third
+pass's database unchanged.
