@@ -40,7 +40,7 @@ ROUTE_ITERATIONS ?= 64
 ECO_ITERATIONS ?= 64
 AFTER_PLACE_TCL = $(STAGE_TCL) flow/timing.tcl $(SDC_FILES) $(GRADE_VIEWS)
 
-.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco3 eco-clear eco-antenna eco-final finish gds flow check-floorplan handoff clock-report reset-capture
+.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco3 eco-clear eco-antenna eco-final eco-trunk finish gds flow check-floorplan handoff clock-report reset-capture
 
 grade:
 	@$(RUN_STAGE) grade build/grade/grade.sdc scripts/grade_settings.py $(KIT_VIEWS) -- \
@@ -223,8 +223,8 @@ eco-antenna: eco-clear
 # few long nets. ECO_FINAL = 0 leaves it out, and finish then reads the
 # antenna stage's database.
 ECO_FINAL ?= 1
-FINISH_IN = $(if $(filter 1,$(ECO_FINAL)),8_4_final,8_3_antenna)
-FINISH_AFTER = $(if $(filter 1,$(ECO_FINAL)),eco-final,eco-antenna)
+FINISH_IN = $(if $(filter 1,$(ECO_FINAL)),8_5_trunk,8_3_antenna)
+FINISH_AFTER = $(if $(filter 1,$(ECO_FINAL)),eco-trunk,eco-antenna)
 eco-final: eco-antenna
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco_final $(FLOW_RESULTS)/8_4_final.odb \
@@ -238,6 +238,19 @@ eco-final: eco-antenna
 	        EXTRACT_STAGE=8_4_final $(OPENROAD_RUN) flow/extract.tcl; \
 	        $(OPENROAD_RUN) flow/eco_report.tcl'
 	@grep -sh "^final" $(FLOW_BUILD)/reports/final_timing.rpt | tail -2 || true
+
+# The held trunk nets that the repair pass's last router violations name are
+# freed and routed again with the rest held (flow/trunk_round.tcl), in up to
+# four rounds; with none named the database goes on unchanged.
+eco-trunk: eco-final
+	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
+	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco_trunk $(FLOW_RESULTS)/8_5_trunk.odb \
+	    $(FLOW_RESULTS)/8_4_final.odb $(FLOW_BUILD)/reports/final_drc.rpt flow/trunk_round.tcl flow/eco_tail.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/settings.tcl -- \
+	    bash -c 'for round in 1 2 3 4; do \
+	            TRUNK_ROUND=$$round TRUNK_IN=8_4_final TRUNK_DRC=final_drc.rpt openroad -no_init -threads $(ROUTE_THREADS) -exit flow/trunk_round.tcl; status=$$?; \
+	            [ $$status -eq 3 ] || exit $$status; \
+	        done; echo "eco_trunk: pins without an access point after four rounds"; exit 1'
+	@grep -sh "^trunk: .*freed\|^trunk: no trunk" $(FLOW_BUILD)/logs/eco_trunk.log || true
 
 finish: $(FINISH_AFTER)
 	@QT_QPA_PLATFORM=offscreen FINISH_IN=$(FINISH_IN) STAGE_SETTINGS="input=$(FINISH_IN)" $(RUN_STAGE) finish $(FLOW_RESULTS)/final.def \

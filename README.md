@@ -186,12 +186,14 @@ clone.
 | target | what it does |
 |---|---|
 | `make signoff` | the level from a clean checkout to GDS and the hand-off views, then `signoff run` into `build/signoff-full` and the project's own checks (clock reports, reset capture paths, floorplan and scan check, scan shift, scan capture, four-state reset check); each runs even when one before it fails |
-| `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco3 eco-clear eco-antenna finish gds`; `ECO_PASSES=1` or `2` leaves out the later ECO passes |
+| `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco3 eco-clear eco-antenna eco-final eco-trunk finish gds`; `ECO_PASSES=1` or `2` leaves out the later ECO passes |
 | `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, the routed database written as soon as the router returns; then every net checked for opens from the database's geometry (`flow/net_opens.tcl`): trunk runs that the router wrote as zero-length paths are written again, a net still open is routed again, and the stage fails if one stays open; then extraction and its report. The repair leaves the weakest buffers out and sizes up, for up to four rounds, the driver of every pin that it leaves over the slew or capacitance limit (`flow/eco_upsize.tcl`). Every detailed routing run holds the routed clock trunk (`flow/trunk_hold.tcl`), after freeing trunk nets that short or crowd each other or the supply. The routing runs in rounds, one process a round: a round that stops at a pin without an access point ends, and the next (`flow/route_resume.tcl`) frees the trunk nets within 20 um of that pin's cell and routes again held, up to four rounds |
 | `make eco2` | the same repair again on the first pass's own extraction (`8_2_eco2.odb`), after freeing the trunk nets that the first pass's last router violations name |
 | `make eco3` | the same repair a third time, on the second pass's own extraction (`8_2_eco3.odb`); its repair and reroute are small, so few nets come out of it detoured |
-| `make eco-clear` | on the last ECO pass's routed database (`ECO_PASSES`, three by default): every marker of its router's violation report that names no trunk net, grown by 3 um, becomes a keep-out box (a marker with a trunk net is left to the antenna stage, which frees that net); the cells in the boxes, except the clock tree's buffers and gates, are legalised out of them with every other cell locked; their nets, their neighbours' nets and the nets that the markers name are routed again with the rest of the trunk held (`flow/eco_clear.tcl`). A held run that stops at a pin without an access point ends its round; the next round frees the trunk nets within 20 um of that pin's cell and routes again held (up to four rounds). With no marker the database goes on unchanged. In r27 it left 6 violations but detoured lane 3's nets (setup -6.874 ns at ss), and the flow runs no repair after it yet |
-| `make eco-antenna` | antenna repair on the clearing stage's routed database: up to five rounds of diodes and incremental detailed routing, each round a process of its own that first frees the trunk nets of the last run's violations and of trunk conflicts, the database written after each (`8_3_antenna.odb`) |
+| `make eco-clear` | on the last ECO pass's routed database (`ECO_PASSES`, three by default): every marker of its router's violation report that names no trunk net, grown by 3 um, becomes a keep-out box (a marker with a trunk net is left to the antenna stage, which frees that net); the cells in the boxes, except the clock tree's buffers and gates, are legalised out of them with every other cell locked; their nets, their neighbours' nets and the nets that the markers name are routed again with the rest of the trunk held (`flow/eco_clear.tcl`). A held run that stops at a pin without an access point ends its round; the next round frees the trunk nets within 20 um of that pin's cell and routes again held (up to four rounds). With no marker the database goes on unchanged. In r27 it left 6 violations but detoured lane 3's nets (setup -6.874 ns at ss); the repair pass `make eco-final` follows the antenna stage |
+| `make eco-antenna` | antenna repair on the clearing stage's routed database: up to five rounds of diodes and incremental detailed routing with the trunk held, each round a process of its own that first frees the trunk nets of the last run's violations and of trunk conflicts, the database written after each (`8_3_antenna.odb`). A round that stops at a pin without an access point is started again from its database before routing, with the trunk nets within 20 um of that pin's cell freed, up to three times |
+| `make eco-final` | a last repair pass as `make eco` does it, on the antenna stage's database and its own extraction (`8_4_final.odb`), where a neighbour's net whose pins span more than 50 um keeps its wire (`ECO_NEIGHBOUR_SPAN`), so that the pass reroutes few long nets; `ECO_FINAL=0` leaves it out, and finish then reads the antenna stage's database and `make eco-trunk` is left out too |
+| `make eco-trunk` | the held trunk nets that the repair pass's last router violations name lose their wires and are routed again with the rest of the trunk held, in rounds as in the ECO passes (`flow/trunk_round.tcl`, `8_5_trunk.odb`); with none named the database goes on unchanged; finish reads its database |
 | `make handoff` | GDS, abstract LEF with met1 to met4 blocked, Liberty (derated) and SPEF at ss, tt and ff (one session a corner), netlists with and without supply pins, and the SDC of each mode in `build/handoff` |
 | `make clock-report` | insertion delay and skew over every sink at ss and tt, and the trunk's wiring by layer and width |
 | `make reset-capture` | slack of every path from the two reset synchronizers (the reset pins in scan mode) into the other domain's capture registers, func and scan at ss and ff on the hand-off SPEF; fails on a negative slack or when no path reaches the shadows, the sequencer or the AXI read register |
