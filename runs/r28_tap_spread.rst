@@ -1,6 +1,6 @@
-=====================================================================
-r28: tap buffers spread along their rows (trial for the next layout)
-=====================================================================
+========================================
+r28: tap buffers spread along their rows
+========================================
 
 Why
 ===
@@ -154,3 +154,125 @@ saves. It is not changed in this layout.
 
 The clearing stage found no marker without a trunk net and wrote the third
 pass's database unchanged.
+
+Antenna stage
+=============
+
+At ``bc3991c``, whose antenna rounds route held and are resumed at a pin
+without an access point (no round needed that), 12 threads, on the third
+pass's database (the clearing stage's copy):
+
+=====  =====================  ===========================================  ==============
+round  nets over the rule     trunk nets freed before routing              router left
+=====  =====================  ===========================================  ==============
+1      383, then 16           ``clktap_2_16_clk``, ``clktree_1_9_clk``     1
+2      16, then 5             ``clktap_4_17_clk``, ``clktap_4_18_clk``     3
+3      5, then 2              ``clktap_2_16_clk``, ``clktree_1_9_clk``,    0
+                                                ``clktap_4_10_clk``
+4      2, then 1              none                                         2
+5      1, then 1              ``clktree_1_9_clk``, ``clktap_2_16_clk``     0
+=====  =====================  ===========================================  ==============
+
+0 open nets after every round; stage time 4,325 s. The two violations that
+come back lie on met1 between a signal net and the held trunk nets
+``clktree_1_9_clk`` (at 2029.7, 828.2 um) and ``clktap_2_16_clk`` (at
+1697.6, 997.2 um); freed, those nets route clean. On the antenna database's
+own extraction at ss: setup -0.623 ns (TNS -2.101 ns); at ff, hold
+-0.041 ns.
+
+Last repair pass and trunk round
+================================
+
+The third pass's worst path kept its detour through the antenna stage, and
+hold at ff had slipped, so a last repair pass was added to the flow
+(``make eco-final``, ``4d2fbcd``): the ECO pass on the antenna database's own
+extraction, where a neighbour's net whose pins span more than 50 um keeps its
+wire. Run at 12 threads, ``ECO_ITERATIONS=24``:
+
+- Hold at ff: 57 cells, -0.041 to +0.028 ns.
+- Upsizing left 25 pins over a limit; 4 drivers at their strongest size
+  buffered, 0 left before routing. 80 cells added or resized.
+- Before rerouting: setup **-0.158 ns** at ss. The worst path could not be
+  repaired: ``u_lanes/_35861_`` was sized up to ``clkbuf_16``, and the
+  ``buf_8`` placed beside it to take its 13 loads drives the same detoured
+  wire (0.534 pF, 1.28 ns of slew).
+- Wires of 628 nets removed around 887 cells; 1,143 neighbour pins on nets
+  over the span kept their wires (the third pass removed 1,092 nets).
+- Router passes: 1,681, 335, 199, 54, 33, 31, 31, 2, 2, 2, 2, 2, 2, 2, 6, 3,
+  3, 3, 2, 2, 2, 2; the 2 left are the same two spots against
+  ``clktap_2_16_clk`` and ``clktree_1_9_clk``. 0 open nets. Stage time
+  1,554 s.
+- On its own extraction at ss: setup **-0.657 ns** (TNS -2.270 ns), hold
+  +0.122 ns; 42 pins over the slew or capacitance limit (third pass: 77);
+  2 nets over the antenna rule (the flow's own check).
+
+The span rule took the pass's reroute from 1,092 nets to 628 and the pins
+over a limit from 77 to 42, but not the worst path: that needs the long net
+split by buffers among its loads, which ``repair_design`` does not do on a
+net that is short in placement (run record *r26: HEAD's flow from an empty
+build, and the slew that the ECO leaves*).
+
+A trunk round (``make eco-trunk``, ``6becd22``, ``flow/trunk_round.tcl``)
+freed the two trunk nets and routed with the rest of the trunk held:
+46, 2, 0 violations, **0 violations** and 0 open nets, 555 s. Finish (22 s)
+and GDS (24 s) ran on its database.
+
+Sign-off
+========
+
+``signoff run signoff/joint_detector.toml -j 14 --record --out
+build/signoff-full`` (signoff 1.6d) on the trunk round's database after
+finish and GDS, at ``6becd22`` (RTL of ``334af88``), 4,352 s:
+**SIGNOFF FAIL**, 23 checks passed.
+
+- Failed: **slack**, 44 of 45 items. Setup in func mode at ss: -0.635 ns, 9
+  of 36,339 endpoints, 2.079 ns in all, from ``u_lanes/m_two2[1]`` to
+  ``u_lanes/b3[2][24]`` through the detoured net above. Hold passes at every
+  corner (least +0.047 ns), and setup in scan mode and at tt and ff.
+- Failed: **routing**, 5 of 6 items. One met3 spacing marker at (2450.96,
+  1032.17) on the trunk net ``clktap_4_23_clk`` alone: the single-width taper
+  at its met3-met4 via ends 0.23 um below the same net's double-width run.
+  The router does not check a held net's own shapes, so no stage's report
+  named it. **DRC** (open) has the same spot as one m3.2 marker; density was
+  not checked.
+- Open: **electrical**, 41 pins over the 0.75 ns slew limit at ss in both
+  modes (worst 2.107 ns at ``u_lanes/g_lane[2].u_lane/_23867_/B2``), 25 at
+  tt, 7 at ff; no capacitance miss. **Antenna**: 2 nets
+  (``u_factorizer/u_rsqrt/e1[4]`` on met1 at ratio 678, ``net12920`` on met3
+  at 3,463 against 3,410). **Mutants**: 13 of 20 in control logic.
+- Passed: lock, design, size, bench (15 runs and the extras), structure,
+  coverage (99.2% lines, 98.2% branches), equivalence, crossings, placement,
+  RTL against the netlist, gate-level simulation (24 of 24), LVS,
+  parasitics, corners, grid, macros, power (170.4 mW, workload at tt), IR
+  (0.27% on VPWR, 0.28% on VGND), exceptions, constrained, clocks, sdc and
+  goals.
+
+The slack and routing items had no pending row when the run started; rows
+with these figures were added after it.
+
+The project's own checks on the same database (``make clock-report
+reset-capture check-floorplan scan-check scan-capture reset-xcheck`` with the
+flow's stages kept by ``-o``):
+
+- Clock insertion 3.198 to 3.833 ns and skew 0.634 ns over 16,086 sinks at ss
+  (1% to 99%: 3.315 to 3.739 ns), 1.644 to 2.035 ns and 0.391 ns at tt: PASS.
+- Trunk: 106.8 mm of wire, 92.3% on met3 and met4, 7.7% on met1 and met2 with
+  418 segments over a 5 um pin stub: FAIL (``runs/r28_clock_trunk.rpt``).
+- Reset capture paths on the hand-off SPEF: PASS in func and scan at ss and
+  ff; least setup slack +2.351 ns (``core_rst_n``, scan, ss), least hold slack
+  +0.666 ns (``cfg_rst_n``, func, ff).
+- Floorplan and scan check 40 of 40, scan shift through all eight chains,
+  scan capture (0 mismatches; the netlist with one gate enable tied low
+  fails) and the four-state reset check: PASS.
+
+Where the misses come from, and what is next:
+
+- The setup miss and most slew misses are the one net of lane 2's broadcast
+  that the third pass laid in a detour. It needs buffers among its loads, or
+  a reroute with its old guides; neither the repair nor a reroute alone
+  gives that.
+- The trunk's own notch needs the net freed and routed again. The router's
+  checker (``drt::check_drc``) on the whole database takes 65 s and finds it,
+  among 86 met3 and met4 markers on trunk nets that it judges by the trunk's
+  double spacing rule; a stage that frees only a net's own notches is not
+  written yet.

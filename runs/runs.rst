@@ -100,6 +100,11 @@ r27  clearing stage, 24 passes   det. route 24  -       -         -        -    
 r28  tap buffers spread          global route   +0.140  0         +0.039   0         -       850,784
 r28  ECO pass 1, 25 passes       ECO (max RC)   -1.113  -2.03     -0.000   -         6       850,784
 r28  ECO pass 2, held rounds     ECO2 (max RC)  -0.766  -3.60     +0.056   -         0       850,784
+r28  ECO pass 3                  ECO3 (max RC)  -0.627  -2.02     +0.119   -         2       850,784
+r28  antenna, 5 rounds           det. route 24  -0.623  -2.10     -0.041   -         0       850,784
+r28  last repair pass            last (max RC)  -0.657  -2.27     +0.122   -         2       850,784
+r28  trunk round                 det. route 24  -       -         -        -         0       850,784
+r28  recorded sign-off           sign-off       -0.635  -2.08     +0.047   -         1       850,784
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -198,4 +203,9 @@ no extraction of its own).
 
 r28 (``runs/r28_tap_spread.rst``) is a trial of spread tap buffers from r27's
 power-grid database, in a worktree with the flow change of ``91aa6df``; its second ECO pass
-ran at ``861c5bd`` in held rounds.
+ran at ``861c5bd`` in held rounds, its third pass and antenna stage at
+``bc3991c``, the last repair pass at ``4d2fbcd`` and the trunk round at
+``6becd22``. The antenna row's slack is on the extraction that the last repair
+pass read, and its hold figure is at ff (at ss it was +0.125 ns). The
+sign-off row's hold is the least over every corner, and its DRC column the
+routing check's one marker (``runs/r28_tap_spread.rst``, *Sign-off*).

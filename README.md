@@ -8,47 +8,60 @@ at ss, 1.60 V, 100 C with an aging derate. The design, its arithmetic and its
 floorplan are in `doc/specification.rst`; ports and registers are in
 `doc/interface.rst`.
 
-![Layout of r26 (RTL of `06ce093`) after a third ECO pass and one antenna round, routed with the clock trunk held (picture from flow/finish.tcl)](runs/r26_layout.png)
+![Layout of r28 (RTL of `334af88`, flow of `6becd22`), the database of the recorded sign-off run (picture from flow/finish.tcl)](runs/r28_layout.png)
 
 ## Status
 
 The design is **not signed off**. HEAD's RTL is commit `334af88`, which
 saturates the code-channel responses b_k on a 17-bit sum and holds the register
 file's outputs at their reset values, and STATUS and SLOTS at zero, while a
-synchronized reset is asserted. No layout of this RTL has reached GDS or a
-sign-off run yet.
+synchronized reset is asserted. Its layout, **r28** (run record *r28: tap
+buffers spread along their rows*), reached GDS and the hand-off views with the
+flow of `6becd22`, and the recorded sign-off run on it (`signoff run
+signoff/joint_detector.toml -j 14 --record`, signoff 1.6d) ends **SIGNOFF
+FAIL**:
 
-- **r27** (`runs/r27_saturation_resets.rst`) laid it out with the flow of
-  `bf8a457`. Every ECO pass's router stalled beside the stacked tap buffers
-  of the two central clock taps: 263, 70 and 32 violations after passes 1 to
-  3. The new clearing stage (`make eco-clear`, `a7cd14b`) moved the cells at
-  those markers and left 6 violations, all against one held trunk net. But
-  its reroute detoured lane 3's nets: a side sign-off run on that database
-  gives setup -6.874 ns at ss and 474 pins over the slew limit. r27 was left
-  there.
-- **r28** (`runs/r28_tap_spread.rst`) spreads each tap's buffers along their
-  rows and keeps the placer at half density around the tap points (flow of
-  `91aa6df`). From the same synthesis, its first ECO pass reached 6
-  violations in 25 router passes, but missed setup by 1.113 ns at ss on its
-  own extraction. Its second ECO pass stopped at a pin without an access
-  point with the trunk held, went on unheld and stalled at 4,922
-  violations. The ECO passes now route held in rounds (`861c5bd`). Started
-  again that way, the pass got past that pin in its second round and ended
-  with 0 violations and 0 open nets after 13 router passes, at setup
-  -0.766 ns and hold +0.056 ns at ss on its own extraction. The third pass,
-  antenna, GDS and sign-off are next.
+- **slack fails** on one item: setup in func mode at ss, -0.635 ns, 9 of
+  36,339 endpoints (2.079 ns in all), from `u_lanes/m_two2[1]` to
+  `u_lanes/b3[2][24]`. The other 44 items pass: hold at every corner in both
+  modes, setup in scan mode, and setup at tt and ff. The path runs through one long net of lane 2's
+  broadcast that the third ECO pass's reroute laid in a detour (0.459 pF of
+  wire against 0.156 pF before it); neither the last repair pass nor a
+  reroute of that net alone shortened it. It is listed in `signoff/pending`
+  (the row was added after the run).
+- **routing fails** on one marker, a met3 spacing between two shapes of the
+  trunk net `clktap_4_23_clk` (the taper at one of its vias and its own
+  double-width run); DRC (open) has the same spot as one m3.2 marker. The
+  router does not check a held net's own shapes, so no stage freed the net.
+  It is listed in `signoff/pending` (the row was added after the run).
+- **open** (listed): mutants (13 of 20 in control logic), electrical (41
+  pins over the 0.75 ns slew limit at ss, 25 at tt, 7 at ff, on the same
+  detoured nets of lane 2; no capacitance miss), antenna (2 nets), drc.
+- **pass**: lock, design, size, bench, structure, coverage, equivalence,
+  crossings, placement, RTL against the netlist, gate-level simulation (24
+  runs), LVS, parasitics, corners, grid, macros, power, exceptions,
+  constrained, clocks, sdc, IR drop and goals.
+- The project's own checks on the same database: clock insertion 3.198 to
+  3.833 ns and skew 0.634 ns over 16,086 sinks at ss (0.391 ns at tt), PASS;
+  reset capture paths PASS in both modes at ss and ff (least setup slack
+  +2.351 ns, hold +0.666 ns); floorplan and scan check, scan shift, scan
+  capture (and its mutant failing) and the four-state reset check PASS. The
+  trunk check fails: 7.7% of the trunk's 106.8 mm is on met1 and met2
+  (`runs/r28_clock_trunk.rpt`).
 
-Sign-off checks that need no layout pass on this RTL (table below, recorded
-with `--record --only`). Mutants catch 13 of 20 in control logic, against at
-least 14, and every survivor changes no output.
+r28's route: the tap buffers spread along their rows (`91aa6df`), ECO passes
+routed held in rounds (`861c5bd`), three ECO passes, the antenna stage in five
+rounds (383 nets to 1), a last repair pass in which a neighbour's long net
+keeps its wire (`make eco-final`, `4d2fbcd`) and a trunk round that frees the
+trunk nets of the last violations (`make eco-trunk`, `6becd22`): 0 router
+violations and 0 open nets. r27 (`runs/r27_saturation_resets.rst`), the first
+layout of this RTL, was left after its clearing stage detoured lane 3.
 
-The latest recorded sign-off run is r16's, on the RTL of `efdbc8a`
-(`runs/r16_signoff_pass.rst`): SIGNOFF FAIL with 21 checks passed. Of the runs
-after it (records in `runs/`, one row each in `runs/runs.rst`), r17 and r18
-worked on r16's database and r19 to r26 on the RTL of `06ce093`. Their side
-sign-off runs were not recorded; the last of them, on r26's trial database,
-passed slack at every corner and mode, LVS, routing, parasitics and clocks. The
-open items are in `signoff/pending`. `LANES` is 4.
+Mutants catch 13 of 20 in control logic, against at least 14, and every
+survivor changes no output. The recorded run before this one is r16's, on the
+RTL of `efdbc8a` (`runs/r16_signoff_pass.rst`). The runs between them (records
+in `runs/`, one row each in `runs/runs.rst`) had side sign-off runs only, not
+recorded. The open items are in `signoff/pending`. `LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
 After it, an RTL change needs a reason from a report, a review or a failing test,
@@ -86,36 +99,36 @@ notes (*Typical-only SRAM view*) describe.
 |---|---|---|---|
 | slot cycles, 16 codes, W = 32, one pass, 4 lanes | 40,000 | 37,709 (workload), 37,710 (latency) | bench `+test=workload`, `+test=latency`, RTL of `334af88` |
 | slot cycles, two passes, W = 32 | one slot (54,000) where stated | 63,662 at K = 16 and 4 lanes; keeps the slot rate up to K = 13 at 4 lanes and K = 14 at 5 lanes | bench `+test=two_pass_rate`, RTL of `334af88` (commit `c018dc7`) |
-| bench, design, lock (sign-off) | pass | PASS: 15 runs, and the extra runs `latency`, `crossing_reset`, `port_reset`, `pair_stall` and `saturation` | sign-off `--only lock,design,bench,coverage,mutants --record` at `a7cd14b` (RTL of `334af88`) |
+| bench, design, lock (sign-off) | pass | PASS: 15 runs, and the extra runs `latency`, `crossing_reset`, `port_reset`, `pair_stall` and `saturation` | r28 sign-off (`--record`, flow of `6becd22`, RTL of `334af88`) |
 | own bench, with the random-start runs (`--x-initial-edge`) | pass | 20 of 20 PASS | `make bench`, RTL of `334af88`; random start with seeds 1 to 40 for each reset passed on the RTL of `06ce093` |
-| mutants (sign-off) | 26 of 30; 14 of 20 in control logic | 28 of 30; 13 of 20 in control logic (65%), open: every survivor changes no output (*Verification notes*) | sign-off `--only` at `a7cd14b` (RTL of `334af88`) |
-| line and branch coverage | 90% | 99.2% lines, 98.2% branches | sign-off `--only` at `a7cd14b` (RTL of `334af88`) |
+| mutants (sign-off) | 26 of 30; 14 of 20 in control logic | 28 of 30; 13 of 20 in control logic (65%), open: every survivor changes no output (*Verification notes*) | r28 sign-off (`--record`, flow of `6becd22`, RTL of `334af88`) |
+| line and branch coverage | 90% | 99.2% lines, 98.2% branches | r28 sign-off (`--record`, flow of `6becd22`, RTL of `334af88`) |
 | soft-symbol error against exact MMSE | -20 dB | -26.3 dB (workload); -9.3 dB (echo), -9.6 dB (strong late echo), -14.7 dB (16 codes on separate channels), open | `model/accuracy.py`; remedies in `runs/r08_steady_state.rst` |
-| cells | ceiling 250,000 | 128,346 (123,206 logic, 16,076 flops, 311 clock gates) | synthesis in r27 |
+| cells | ceiling 250,000 | 128,346 (123,206 logic, 16,076 flops, 311 clock gates) | synthesis in r27, which r28 took over |
 | outline | frozen at RTL freeze | die 4,666.24 x 1,564.00 um, core 4,646.00 x 1,534.08 um | floorplan and scan check (r27) |
 | clock arrivals at the clock-tree stage, ss, late arrival over every sink | 0.7 ns skew, 4.0 ns insertion | r28: 3.397 to 3.864 ns over 16,086 sinks, skew 0.467 ns, worst clock-pin slew 0.235 ns; r27: 3.219 to 3.874 ns, skew 0.655 ns (estimates, placement parasitics) | r28, r27 |
 | setup / hold after the tree and hold repair, placement parasitics, ss | 0 | r28: +0.053 ns / +0.054 ns; r27: +0.054 ns / +0.064 ns | r28, r27 |
 | global route overflow | 0 | 0 edges | r28, r27 |
 | global route with met3 and met4 held to 0.15 and 0.10 (`make grt-headroom`) | 0 | 280 edges, open | r22 (hub blockage trial), not run since |
 | setup / hold on global-route parasitics, ss | 0 | r28: +0.140 ns / +0.039 ns; r27: +0.142 ns / +0.061 ns | r28, r27 |
-| reset synchronizer to the other domain's capture registers (`make reset-capture`) | 0 | func: setup +4.090 ns (`cfg_rst_n`, 379 endpoints) and +3.197 ns (`core_rst_n`, 33), hold +1.590 and +2.939 ns; scan: setup +3.155 and +2.344 ns (placement parasitics at ss); not run on extracted parasitics | `scripts/reset_capture.tcl` on r27's global-route database |
-| detailed route on met1 to met4 | clean | r28: 0 violations and 0 open nets after the second ECO pass (6 after the first), before its third pass and antenna repair; r27: 263, 70 and 32 after ECO passes 1 to 3 (17 router passes each), beside the stacked tap buffers of taps 3 and 4, and 6 after the clearing stage, against one held trunk net. r26 trial (RTL of `06ce093`): 0 router violations, 0 open nets | r28 and r27 ECO and clearing stage reports (`runs/r28_tap_spread.rst`, `runs/r27_saturation_resets.rst`) |
-| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | r28 second pass: -0.766 / +0.056 ns, 132 pins over slew or capacitance, open; r28 first pass: -1.113 / -0.000 ns, 26 pins; r27 third pass: -0.068 / +0.116 ns, 84 pins; r26 trial third pass: +0.212 / +0.061 ns, 48 pins | r28 and r27 ECO stage reports |
-| antennas | clean | r27: 386 nets after the third ECO pass (flow's own check); its antenna stage was stopped in round 1; r26 trial: 19 nets after one antenna round | r27 ECO stage report; side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
-| clock trunk on met3 and met4 at double width | all of it | r26 trial after one antenna round: 89.6% on met3 and met4, 10.4% on met1 and met2 (506 segments over 5 um); not reached in r27 or r28 | `runs/r26_clock_trunk.rpt` |
-| clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | ss: skew 1.079 ns, insertion 2.985 to 4.064 ns, open; tt: skew 0.619 ns, insertion 1.619 to 2.238 ns; not run since | `scripts/clock_latency.tcl` on the hand-off SPEF (r16) |
-| setup / hold on extracted parasitics, func (estimates at ss) | 0 | r26 trial: ss +0.165 / +0.121 ns, tt +3.786 / +0.097 ns, ff +4.614 / +0.040 ns; r27 clearing stage's database: ss setup -6.874 ns (lane 3 nets detoured by its reroute), the other 44 slack items pass; not reached in r28 | side sign-off runs on r26's trial database (RTL of `06ce093`) and r27's clearing stage's database, not recorded |
-| setup / hold on extracted parasitics, scan (estimates at ss) | 0 | r26 trial: ss +4.909 / +0.121 ns, tt +7.331 / +0.097 ns, ff +8.253 / +0.040 ns; not reached in r27 or r28 | side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
-| slew and capacitance, port buffers | 0.75 ns, Liberty; a buffer at each port | r26 trial: 70 pins over the slew limit at ss (worst 1.62 ns), 11 at tt, 2 over capacitance at ss, open; r27 clearing stage's database: 474 pins over the slew limit at ss (worst 10.4 ns), 236 at tt, 18 over capacitance at ss; not reached in r28 | side sign-off runs on r26's trial database (RTL of `06ce093`) and r27's clearing stage's database, not recorded |
-| clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns core, 0.75 ns cfg | r26 trial: PASS, every item of the clocks check; not reached in r27 or r28 | side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
+| reset synchronizer to the other domain's capture registers (`make reset-capture`) | 0 | r28, hand-off SPEF: func at ss setup +2.866 ns (`cfg_rst_n`, 379 endpoints) and +3.542 ns (`core_rst_n`, 33), hold at ff +0.666 and +0.965 ns; scan at ss setup +2.594 and +2.351 ns | `scripts/reset_capture.tcl` on r28's final database |
+| detailed route on met1 to met4 | clean | r28: 0 violations and 0 open nets after the trunk round (the third ECO pass left 2, the antenna stage 0, the last repair pass 2, all against two held trunk nets) | r28 stage reports (run record *r28: tap buffers spread along their rows*) |
+| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | r28: pass 2 -0.766 / +0.056 ns (132 pins over slew or capacitance), pass 3 -0.627 / +0.119 ns (77), last repair pass -0.657 / +0.122 ns (42), open | r28 ECO stage reports |
+| antennas | clean | r28: 2 nets (u_factorizer/u_rsqrt/e1[4] at ratio 678 on met1, net12920 at 3,463 against 3,410 on met3), open | r28 sign-off |
+| clock trunk on met3 and met4 at double width | all of it | r28: 92.3% on met3 and met4, 7.7% on met1 and met2 (418 segments over 5 um), open | `make clock-report` on r28 (`runs/r28_clock_trunk.rpt`) |
+| clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | r28: ss skew 0.634 ns, insertion 3.198 to 3.833 ns; tt skew 0.391 ns, insertion 1.644 to 2.035 ns; PASS | `make clock-report` on r28's hand-off SPEF |
+| setup / hold on extracted parasitics, func (estimates at ss) | 0 | r28: setup at ss -0.635 ns (9 endpoints, -2.079 ns in all), open; every other item of the slack check passes | r28 sign-off (`--record`, flow of `6becd22`) |
+| setup / hold on extracted parasitics, scan (estimates at ss) | 0 | r28: PASS at ss, tt and ff | r28 sign-off (`--record`, flow of `6becd22`) |
+| slew and capacitance, port buffers | 0.75 ns, Liberty; a buffer at each port | r28: 41 pins over the slew limit at ss (worst 2.107 ns), 25 at tt, 7 at ff, open; capacitance and port buffers PASS | r28 sign-off (`--record`, flow of `6becd22`) |
+| clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns core, 0.75 ns cfg | r28: PASS, every item of the clocks check | r28 sign-off (`--record`, flow of `6becd22`) |
 | scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 2,009 flops (16,072), 1 lockup latch | stitch stage (r27) |
-| scan shift through all 8 chains, routed netlist | pass | SCAN PASS on r16's netlist; not run since | `make scan-check` (r16) |
-| scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r16 netlist: CAPTURE PASS (0 mismatches, 128 masked, 3,257 flops changed by the capture), mutant CAPTURE FAIL (11 mismatches); not run on r27 | `make scan-capture` at commit `13931b0` (r16) |
+| scan shift through all 8 chains, routed netlist | pass | SCAN PASS on r28's netlist | `make scan-check` (r28) |
+| scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r28 netlist: CAPTURE PASS (0 mismatches, 3,067 flops changed by the capture), mutant CAPTURE FAIL | `make scan-capture` (r28) |
 | four-state reset check | no unknown control output | PASS | `make reset-xcheck`, RTL of `334af88` |
-| macros, sdc, exceptions, corners, parasitics, crossings, structure, placement, grid, gate-level simulation, equivalence, RTL against the final netlist | pass | structure, crossings, equivalence, RTL against the netlist, gate-level simulation (24 runs), size, placement, macros, corners, sdc, constrained and exceptions PASS; grid fails there only because the supply pins of late cells are joined at the finish stage; parasitics not run on r27 | sign-off `--only` on r27's first-route database, not recorded |
-| DRC, LVS | clean | r26 trial: LVS clean, DRC not finished; not reached in r27 or r28 | side sign-off run on r26's trial database (RTL of `06ce093`), not recorded |
-| power, IR drop (estimates) | 8 mW a macro; 3% | 169.3 mW (workload, tt) on r27's first route; IR not judged there (late cells' supply pins are joined at the finish stage); r16: 164.0 mW, 0.27% on VPWR and VGND | sign-off `--only` on r27's first-route database, not recorded; sign-off (r16) |
-| full sign-off verdict | SIGNOFF PASS | not run on r27; the latest recorded run, r16's, is SIGNOFF FAIL with 21 checks passed | `signoff run` with `--record` (r16) |
+| macros, sdc, exceptions, corners, parasitics, crossings, structure, placement, grid, gate-level simulation, equivalence, RTL against the final netlist | pass | PASS, gate-level simulation 24 of 24 runs | r28 sign-off (`--record`, flow of `6becd22`) |
+| DRC, LVS | clean | LVS PASS; DRC 1 m3.2 marker inside the trunk net `clktap_4_23_clk` (the routing check's one marker too), open; density not checked | r28 sign-off (`--record`, flow of `6becd22`, RTL of `334af88`) |
+| power, IR drop (estimates) | 8 mW a macro; 3% | 170.4 mW (workload, tt); IR drop 0.27% on VPWR, 0.28% on VGND | r28 sign-off (`--record`, flow of `6becd22`, RTL of `334af88`) |
+| full sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; failed routing (1 marker) and slack (setup at ss in func, -0.635 ns), both listed in `signoff/pending` after the run; open mutants, antenna, drc, electrical | r28 sign-off (`--record`, flow of `6becd22`, RTL of `334af88`) |
 
 The `workload` and `schedule` runs hold every throughput slot to the 37,710
 cycles recorded for this RTL, so a slower schedule fails in runs that count at a
@@ -213,4 +226,9 @@ Detailed routing takes `ROUTE_THREADS` and `ROUTE_ITERATIONS` (default 8 and
 the route stage's command, later targets need the same settings to keep its
 result. r27's first route used `ROUTE_THREADS=13 ROUTE_ITERATIONS=1`, and its
 later passes the settings in its record; r28 used `ROUTE_THREADS=8
-ROUTE_ITERATIONS=1 ECO_ITERATIONS=24`.
+ROUTE_ITERATIONS=1 ECO_ITERATIONS=24` up to its first ECO pass and
+`ROUTE_THREADS=12 ECO_ITERATIONS=24` from its second, each stage after the
+first kept with `-o` for the stages before it, at the commits that its record
+names. A rebuild from HEAD reruns those stages, since their inputs have changed
+since (`flow/eco.tcl` gained the span setting, which is unset in the ECO passes,
+and `flow/finish.tcl` its input setting).
