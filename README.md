@@ -105,7 +105,7 @@ notes (*Typical-only SRAM view*) describe.
 | line and branch coverage | 90% | 99.2% lines, 98.2% branches | r28 sign-off (`--record`, flow of `6becd22`, RTL of `334af88`) |
 | soft-symbol error against exact MMSE | -20 dB | -26.3 dB (workload); -9.3 dB (echo), -9.6 dB (strong late echo), -14.7 dB (16 codes on separate channels), open | `model/accuracy.py`; remedies in `runs/r08_steady_state.rst` |
 | cells | ceiling 250,000 | 128,346 (123,206 logic, 16,076 flops, 311 clock gates) | synthesis in r27, which r28 took over |
-| outline | frozen at RTL freeze | die 4,666.24 x 1,564.00 um, core 4,646.00 x 1,534.08 um | floorplan and scan check (r27) |
+| outline | frozen at RTL freeze | die 4,666.24 x 1,564.00 um, core 4,646.00 x 1,534.08 um | floorplan and scan check (r28) |
 | clock arrivals at the clock-tree stage, ss, late arrival over every sink | 0.7 ns skew, 4.0 ns insertion | r28: 3.397 to 3.864 ns over 16,086 sinks, skew 0.467 ns, worst clock-pin slew 0.235 ns; r27: 3.219 to 3.874 ns, skew 0.655 ns (estimates, placement parasitics) | r28, r27 |
 | setup / hold after the tree and hold repair, placement parasitics, ss | 0 | r28: +0.053 ns / +0.054 ns; r27: +0.054 ns / +0.064 ns | r28, r27 |
 | global route overflow | 0 | 0 edges | r28, r27 |
@@ -121,7 +121,7 @@ notes (*Typical-only SRAM view*) describe.
 | setup / hold on extracted parasitics, scan (estimates at ss) | 0 | r28: PASS at ss, tt and ff | r28 sign-off (`--record`, flow of `6becd22`) |
 | slew and capacitance, port buffers | 0.75 ns, Liberty; a buffer at each port | r28: 41 pins over the slew limit at ss (worst 2.107 ns), 25 at tt, 7 at ff, open; capacitance and port buffers PASS | r28 sign-off (`--record`, flow of `6becd22`) |
 | clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns core, 0.75 ns cfg | r28: PASS, every item of the clocks check | r28 sign-off (`--record`, flow of `6becd22`) |
-| scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 2,009 flops (16,072), 1 lockup latch | stitch stage (r27) |
+| scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 2,009 flops (16,072), 1 lockup latch | floorplan and scan check (r28) |
 | scan shift through all 8 chains, routed netlist | pass | SCAN PASS on r28's netlist | `make scan-check` (r28) |
 | scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r28 netlist: CAPTURE PASS (0 mismatches, 3,067 flops changed by the capture), mutant CAPTURE FAIL | `make scan-capture` (r28) |
 | four-state reset check | no unknown control output | PASS | `make reset-xcheck`, RTL of `334af88` |
