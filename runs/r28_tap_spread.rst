@@ -272,7 +272,7 @@ Where the misses come from, and what is next:
   a reroute with its old guides; neither the repair nor a reroute alone
   gives that.
 - The trunk's own notch needs the net freed and routed again. The router's
-  checker (``drt::check_drc``) on the whole database takes 65 s and finds it,
-  among 86 met3 and met4 markers on trunk nets that it judges by the trunk's
-  double spacing rule; a stage that frees only a net's own notches is not
-  written yet.
+  checker (``drt::check_drc``), run by hand on the whole database (65 s),
+  does not report that spot; it reports 85 met3 and met4 markers, each on
+  one trunk net alone, judged by the trunk's double spacing rule. A stage
+  that finds and frees such notches is not written yet.
