@@ -268,9 +268,17 @@ flow's stages kept by ``-o``):
 Where the misses come from, and what is next:
 
 - The setup miss and most slew misses are the one net of lane 2's broadcast
-  that the third pass laid in a detour. It needs buffers among its loads, or
-  a reroute with its old guides; neither the repair nor a reroute alone
-  gives that.
+  that the third pass laid in a detour. A trial after the sign-off run, by a
+  script outside the flow and on a copy of the trunk round's database (12
+  threads), split it: a ``buf_8`` at the two loads at x = 2507 um and one at
+  the centroid of the other eleven (2916, 1389 um), new nets routed with the
+  trunk held (3 router violations left against held trunk nets). On its own
+  extraction at ss it made setup worse, -1.667 ns (TNS -12.906 ns) against
+  -0.657 ns: the eleven loads within 196 x 54 um came back with 0.299 pF of
+  wire and the driver's net with 0.276 pF. Both new nets detour in the same
+  spot (x = 2,500 to 3,015 um, y = 1,360 to 1,415 um, near the core's upper
+  edge), so the cause looks like the routing space there rather than the
+  net's buffering; it was not looked into further.
 - The trunk's own notch needs the net freed and routed again. The router's
   checker (``drt::check_drc``), run by hand on the whole database (65 s),
   does not report that spot; it reports 85 met3 and met4 markers, each on
