@@ -269,7 +269,7 @@ Where the misses come from, and what is next:
 
 - The setup miss and most slew misses are the one net of lane 2's broadcast
   that the third pass laid in a detour. A trial after the sign-off run, by a
-  script outside the flow and on a copy of the trunk round's database (12
+  script outside the flow (``runs/r28_split_trial.tcl``) and on a copy of the trunk round's database (12
   threads), split it: a ``buf_8`` at the two loads at x = 2507 um and one at
   the centroid of the other eleven (2916, 1389 um), new nets routed with the
   trunk held (3 router violations left against held trunk nets). On its own
