@@ -27,7 +27,9 @@ FAIL**:
   modes, setup in scan mode, and setup at tt and ff. The path runs through one long net of lane 2's
   broadcast that the third ECO pass's reroute laid in a detour (0.459 pF of
   wire against 0.156 pF before it); neither the last repair pass nor a
-  reroute of that net alone shortened it. It is listed in `signoff/pending`
+  reroute of that net alone shortened it, and a split by two buffers among
+  its loads, tried on a copy, gave -1.667 ns, since the new nets detour in the
+  same spot. It is listed in `signoff/pending`
   (the row was added after the run).
 - **routing fails** on one marker, a met3 spacing between two shapes of the
   trunk net `clktap_4_23_clk` (the taper at one of its vias and its own
