@@ -40,7 +40,7 @@ ROUTE_ITERATIONS ?= 64
 ECO_ITERATIONS ?= 64
 AFTER_PLACE_TCL = $(STAGE_TCL) flow/timing.tcl $(SDC_FILES) $(GRADE_VIEWS)
 
-.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco3 eco-clear eco-antenna eco-final eco-trunk finish gds flow check-floorplan handoff clock-report reset-capture
+.PHONY: grade synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco3 eco-clear eco-antenna eco-final eco-trunk eco-detour eco-paths eco-notch finish gds flow check-floorplan handoff clock-report reset-capture
 
 grade:
 	@$(RUN_STAGE) grade build/grade/grade.sdc scripts/grade_settings.py $(KIT_VIEWS) -- \
@@ -223,8 +223,9 @@ eco-antenna: eco-clear
 # few long nets. ECO_FINAL = 0 leaves it out, and finish then reads the
 # antenna stage's database.
 ECO_FINAL ?= 1
-FINISH_IN = $(if $(filter 1,$(ECO_FINAL)),8_5_trunk,8_3_antenna)
-FINISH_AFTER = $(if $(filter 1,$(ECO_FINAL)),eco-trunk,eco-antenna)
+DETOUR_IN = $(if $(filter 1,$(ECO_FINAL)),8_5_trunk,8_3_antenna)
+DETOUR_AFTER = $(if $(filter 1,$(ECO_FINAL)),eco-trunk,eco-antenna)
+FINISH_IN = 8_7_notch
 eco-final: eco-antenna
 	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS)" $(RUN_STAGE) eco_final $(FLOW_RESULTS)/8_4_final.odb \
@@ -252,7 +253,67 @@ eco-trunk: eco-final
 	        done; echo "eco_trunk: pins without an access point after four rounds"; exit 1'
 	@grep -sh "^trunk: .*freed\|^trunk: no trunk" $(FLOW_BUILD)/logs/eco_trunk.log || true
 
-finish: $(FINISH_AFTER)
+# Routed nets that a repair's reroute laid in a detour, which the first route
+# did not have, routed again on their pins' trees with the trunk held, in
+# rounds (flow/eco_detour.tcl, flow/guide_detours.tcl); then a trunk round for
+# any held trunk net in the router's last violations (flow/trunk_round.tcl).
+# Every routing run of the ECO passes and the stages after them gives a net
+# whose global route detours its tree's guides before routing
+# (mend_guide_detours); this stage mends the detours that a database routed
+# before that holds.
+eco-detour: $(DETOUR_AFTER)
+	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
+	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS) input=$(DETOUR_IN)" $(RUN_STAGE) eco_detour $(FLOW_RESULTS)/8_6_detour.odb \
+	    $(FLOW_RESULTS)/$(DETOUR_IN).odb $(FLOW_RESULTS)/8_route.odb flow/eco_detour.tcl flow/guide_detours.tcl flow/trunk_round.tcl flow/eco_tail.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    bash -c 'set -e; DETOUR_STEP=reference $(OPENROAD_RUN) flow/eco_detour.tcl; \
+	        status=3; round=1; while [ $$status -eq 3 ] && [ $$round -le 4 ]; do \
+	            status=0; DETOUR_ROUND=$$round DETOUR_IN=$(DETOUR_IN) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_detour.tcl || status=$$?; \
+	            round=$$((round + 1)); \
+	        done; [ $$status -eq 0 ] || { echo "eco_detour: routing ended with status $$status"; exit 1; }; \
+	        status=3; round=1; while [ $$status -eq 3 ] && [ $$round -le 4 ]; do \
+	            status=0; TRUNK_ROUND=$$round TRUNK_IN=8_6_detour_routed TRUNK_DRC=detour_drc.rpt TRUNK_OUT=8_6_detour TRUNK_TAG=detour_trunk \
+	                openroad -no_init -threads $(ROUTE_THREADS) -exit flow/trunk_round.tcl || status=$$?; \
+	            round=$$((round + 1)); \
+	        done; [ $$status -eq 0 ] || { echo "eco_detour: trunk round ended with status $$status"; exit 1; }; \
+	        EXTRACT_STAGE=8_6_detour $(OPENROAD_RUN) flow/extract.tcl; \
+	        ECO_OUT=8_6_detour ECO_TAG=detour $(OPENROAD_RUN) flow/eco_report.tcl'
+	@grep -sh "^detour: " $(FLOW_BUILD)/logs/eco_detour.log || true
+	@grep -sh "^detour" $(FLOW_BUILD)/reports/detour_timing.rpt | tail -1 || true
+
+# The nets of the paths within PATHS_MARGIN of setup at ss whose wire runs
+# over 1.2 times their pins' tree plus 50 um, routed again on the tree with
+# the trunk held, in rounds (flow/eco_paths.tcl); then a trunk round as in
+# the detour stage.
+PATHS_MARGIN ?= 0.05
+eco-paths: eco-detour
+	@ROUTE_THREADS=$(ROUTE_THREADS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
+	    STAGE_SETTINGS="iterations=$(ECO_ITERATIONS) margin=$(PATHS_MARGIN)" $(RUN_STAGE) eco_paths $(FLOW_RESULTS)/8_6_paths.odb \
+	    $(FLOW_RESULTS)/8_6_detour.odb $(FLOW_RESULTS)/8_6_detour.spef flow/eco_paths.tcl flow/guide_detours.tcl flow/trunk_round.tcl flow/eco_tail.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
+	    bash -c 'set -e; \
+	        status=3; round=1; while [ $$status -eq 3 ] && [ $$round -le 4 ]; do \
+	            status=0; PATHS_ROUND=$$round PATHS_IN=8_6_detour PATHS_MARGIN=$(PATHS_MARGIN) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_paths.tcl || status=$$?; \
+	            round=$$((round + 1)); \
+	        done; [ $$status -eq 0 ] || { echo "eco_paths: routing ended with status $$status"; exit 1; }; \
+	        if [ -e $(FLOW_RESULTS)/8_6_paths_nets.txt ] && [ -s $(FLOW_BUILD)/reports/paths_drc.rpt ]; then \
+	            status=3; round=1; while [ $$status -eq 3 ] && [ $$round -le 4 ]; do \
+	                status=0; TRUNK_ROUND=$$round TRUNK_IN=8_6_paths TRUNK_DRC=paths_drc.rpt TRUNK_OUT=8_6_paths TRUNK_TAG=paths_trunk \
+	                    openroad -no_init -threads $(ROUTE_THREADS) -exit flow/trunk_round.tcl || status=$$?; \
+	                round=$$((round + 1)); \
+	            done; [ $$status -eq 0 ] || { echo "eco_paths: trunk round ended with status $$status"; exit 1; }; \
+	        fi; \
+	        EXTRACT_STAGE=8_6_paths $(OPENROAD_RUN) flow/extract.tcl; \
+	        ECO_OUT=8_6_paths ECO_TAG=paths $(OPENROAD_RUN) flow/eco_report.tcl'
+	@grep -sh "^paths: " $(FLOW_BUILD)/logs/eco_paths.log || true
+	@grep -sh "^paths" $(FLOW_BUILD)/reports/paths_timing.rpt | tail -1 || true
+
+# Notches within a trunk net's own shapes filled (flow/trunk_notches.tcl)
+eco-notch: eco-paths
+	@NOTCH_IN=8_6_paths $(RUN_STAGE) eco_notch $(FLOW_RESULTS)/8_7_notch.odb \
+	    $(FLOW_RESULTS)/8_6_paths.odb flow/trunk_notches.tcl flow/trunk_hold.tcl flow/settings.tcl -- \
+	    $(OPENROAD_RUN) flow/trunk_notches.tcl
+	@head -1 $(FLOW_BUILD)/reports/notch.rpt
+
+finish: eco-notch
 	@QT_QPA_PLATFORM=offscreen FINISH_IN=$(FINISH_IN) STAGE_SETTINGS="input=$(FINISH_IN)" $(RUN_STAGE) finish $(FLOW_RESULTS)/final.def \
 	    $(FLOW_RESULTS)/$(FINISH_IN).odb flow/finish.tcl $(STAGE_TCL) -- $(OPENROAD_RUN) flow/finish.tcl
 

@@ -14,10 +14,19 @@
 # router may then reroute trunk nets as before r24 (first_held 0 from
 # route_open_nets).
 source flow/trunk_hold.tcl
+source flow/guide_detours.tcl
+
+# the report of a routing run's global-route detours (flow/guide_detours.tcl),
+# beside its router report
+proc detour_report {drc_report} {
+    return [regsub {(_drc)?\.rpt$} $drc_report {_detours.rpt}]
+}
+
 proc route_retry {drc_report iterations tag {first_held 1}} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
         set hold [expr {$attempt == 1 && $first_held}]
+        mend_guide_detours $tag [detour_report $drc_report]
         set held {}
         if {$hold} {
             set held [trunk_to_hold]
@@ -113,6 +122,7 @@ proc route_open_nets {drc_report iterations tag} {
 # past its pin. Returns an empty string when the router finished, else its
 # message.
 proc held_route_round {drc_report iterations tag prepared pins_file} {
+    mend_guide_detours $tag [detour_report $drc_report]
     write_db $prepared
     set held [trunk_to_hold]
     set before [trunk_signature $held]

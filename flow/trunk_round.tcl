@@ -13,8 +13,11 @@
 source flow/settings.tcl
 source flow/route_retry.tcl
 
-set eco_out 8_5_trunk
-set tag trunk
+# TRUNK_OUT and TRUNK_TAG name the output and the reports (8_5_trunk and
+# trunk in the stage after the last repair pass; the detour stage runs one
+# too).
+set eco_out [expr {[info exists ::env(TRUNK_OUT)] ? $::env(TRUNK_OUT) : "8_5_trunk"}]
+set tag [expr {[info exists ::env(TRUNK_TAG)] ? $::env(TRUNK_TAG) : "trunk"}]
 set round [expr {[info exists ::env(TRUNK_ROUND)] ? $::env(TRUNK_ROUND) : 1}]
 set prepared $result_dir/${eco_out}_prepared.odb
 set pins_file $result_dir/${eco_out}_pins.txt
