@@ -1,4 +1,5 @@
-# The nets of the paths that miss setup at ss, or come within PATHS_MARGIN
+# Buffers removed where a path misses setup at ss between two short nets
+# (below); then the nets of the paths that miss setup at ss, or come within PATHS_MARGIN
 # (ns) of it, on the detour stage's database and its own extraction, routed
 # again on their pins' trees where their wire runs more than 1.2 times the
 # tree plus 50 um (flow/guide_detours.tcl), with the trunk held, in rounds
@@ -54,7 +55,53 @@ if {$round == 1} {
     set step [expr {double([lindex $::detour_gx 1] - [lindex $::detour_gx 0]) / [$block getDbUnitsPerMicron]}]
     set lines {}
     set rerouted {}
+
+    # A buffer on a path that misses setup, between two nets of no port whose
+    # wires come to less than 400 um together, the first with this buffer as
+    # its only load, is removed, and the driver's net, which then reaches the
+    # buffer's loads, is routed on its tree. A buffer next to one removed
+    # stays, so a chain loses every other buffer at most. (r29: three buf_6
+    # in series, wire553 to wire551, took 0.957 ns over 610 um of wire to
+    # u_front_end/chest_ready.)
+    set touched {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            if {![$pin is_driver]} continue
+            set inst [$block findInst [get_full_name [$pin instance]]]
+            if {$inst eq "NULL" || ![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} continue
+            set in_net [[$inst findITerm A] getNet]
+            set out_net [[$inst findITerm X] getNet]
+            if {$in_net eq "NULL" || $out_net eq "NULL"} continue
+            if {[lsearch -exact $touched [$in_net getName]] >= 0 || [lsearch -exact $touched [$out_net getName]] >= 0} continue
+            if {[llength [$in_net getBTerms]] || [llength [$out_net getBTerms]] || [llength [$in_net getITerms]] != 2} continue
+            if {[$in_net getNonDefaultRule] ne "NULL" || [$out_net getNonDefaultRule] ne "NULL"} continue
+            if {[$in_net getWire] eq "NULL" || [$out_net getWire] eq "NULL"} continue
+            set wire [expr {[detour_wire_um [$in_net getWire]] + [detour_wire_um [$out_net getWire]]}]
+            if {$wire >= 400} continue
+            set loads {}
+            foreach iterm [$out_net getITerms] { lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] }
+            set name [$inst getName]
+            set in_name [$in_net getName]
+            set out_name [$out_net getName]
+            remove_buffers [get_cells $name]
+            if {[$block findInst $name] ne "NULL"} { fail "buffer $name was not removed" }
+            lassign [lindex $loads 0] load_inst load_pin
+            set merged [[[$block findInst $load_inst] findITerm $load_pin] getNet]
+            if {[$merged getWire] ne "NULL"} { odb::dbWire_destroy [$merged getWire] }
+            set pins [detour_pin_cells $merged]
+            lassign [detour_tree $pins] tree edges
+            set cells [detour_pattern $pins $edges]
+            if {$cells eq ""} { fail "the net of $name's loads would cross a macro on both bends" }
+            detour_write_guides $merged $cells $pins
+            lappend touched $in_name $out_name [$merged getName]
+            lappend rerouted [$merged getName]
+            lappend lines [format "removed %s between %s and %s (%.1f um of wire); %s routed on its tree of %.1f um" \
+                $name $in_name $out_name $wire [$merged getName] [expr {$tree * $step}]]
+        }
+    }
+
     foreach name $path_nets {
+        if {[lsearch -exact $touched $name] >= 0} continue
         set net [$block findNet $name]
         if {$net eq "NULL"} { fail "path net $name not found in the database" }
         if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"} continue
@@ -79,7 +126,7 @@ if {$round == 1} {
     puts $channel "paths within $margin ns of setup at ss: $endpoints endpoints, [llength $path_nets] nets"
     puts $channel [join $lines "\n"]
     close $channel
-    puts "paths: $endpoints endpoints within $margin ns at ss, [llength $path_nets] nets on their paths, [llength $rerouted] rerouted on their trees"
+    puts "paths: $endpoints endpoints within $margin ns at ss, [llength $path_nets] nets on their paths, [llength $rerouted] rerouted on their trees ([llength [lsearch -all $lines removed*]] buffers removed)"
     if {![llength $rerouted]} {
         write_db $result_dir/$eco_out.odb
         file copy -force $result_dir/$::env(PATHS_IN).spef $result_dir/$eco_out.spef
@@ -89,6 +136,13 @@ if {$round == 1} {
     set channel [open $result_dir/${eco_out}_nets.txt w]
     puts $channel [join $rerouted "\n"]
     close $channel
+    # The held trunk nets that the last held run before this stage left in
+    # violation (PATHS_FREE_DRC) route freed in this run, as the ECO passes
+    # do; in r28 and r29 the same two came back against signal nets after
+    # every held run that did not free them.
+    if {[info exists ::env(PATHS_FREE_DRC)]} {
+        free_reported_trunk $report_dir/$::env(PATHS_FREE_DRC) $tag
+    }
 } else {
     read_db $prepared
     set_thread_count $threads

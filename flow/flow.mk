@@ -291,7 +291,7 @@ eco-paths: eco-detour
 	    $(FLOW_RESULTS)/8_6_detour.odb $(FLOW_RESULTS)/8_6_detour.spef flow/eco_paths.tcl flow/guide_detours.tcl flow/trunk_round.tcl flow/eco_tail.tcl flow/route_retry.tcl flow/trunk_hold.tcl flow/net_opens.tcl flow/extract.tcl flow/eco_report.tcl $(AFTER_PLACE_TCL) -- \
 	    bash -c 'set -e; \
 	        status=3; round=1; while [ $$status -eq 3 ] && [ $$round -le 4 ]; do \
-	            status=0; PATHS_ROUND=$$round PATHS_IN=8_6_detour PATHS_MARGIN=$(PATHS_MARGIN) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_paths.tcl || status=$$?; \
+	            status=0; PATHS_ROUND=$$round PATHS_IN=8_6_detour PATHS_FREE_DRC=detour_drc.rpt PATHS_MARGIN=$(PATHS_MARGIN) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_paths.tcl || status=$$?; \
 	            round=$$((round + 1)); \
 	        done; [ $$status -eq 0 ] || { echo "eco_paths: routing ended with status $$status"; exit 1; }; \
 	        if [ -e $(FLOW_RESULTS)/8_6_paths_nets.txt ] && [ -s $(FLOW_BUILD)/reports/paths_drc.rpt ]; then \
