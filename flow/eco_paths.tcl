@@ -1,19 +1,19 @@
-# Buffers removed where a path misses setup at ss between two short nets
-# (below); then the nets of the paths that miss setup at ss, or come within PATHS_MARGIN
-# (ns) of it, on the detour stage's database and its own extraction, routed
-# again on their pins' trees where their wire runs more than 1.2 times the
-# tree plus 50 um (flow/guide_detours.tcl), with the trunk held, in rounds
-# (PATHS_ROUND, as in the ECO passes).
+# Setup at ss on the detour stage's database and its own extraction, mended
+# by wire, not by sizing, in rounds (PATHS_ROUND, as in the ECO passes), with
+# the trunk held:
+# - a buffer on a path that misses setup between two short nets is removed
+#   (below), and the driver's net is routed on its pins' tree;
+# - a net of a path within PATHS_MARGIN (ns) of setup whose wire runs more
+#   than 1.2 times its pins' tree plus 50 um is routed on the tree
+#   (flow/guide_detours.tcl), unless the tree crosses a macro on both bends
+#   of an edge.
 #
 # The detour stage's rule (1.5 times the tree plus 40 um) leaves long nets
 # whose detour is a smaller share of their length: in r29 the path from the
 # port chest_valid into u_front_end/chest_ready missed by 0.058 ns after the
-# detour stage, and two of its nets ran 996 and 1,561 um over trees of 755
-# and 1,069 um. Their excess wire, not their ratio, costs the path its time.
-# The repair passes could not mend that path by sizing (r28's last repair
-# pass left it at -0.158 ns before its reroute). Nets that a first route's
-# global routing laid around a macro (a macro on both bends of an edge) keep
-# their wires.
+# detour stage, and two of its nets ran 996 and 1,561 um over trees of 752
+# and 1,069 um. The repair passes could not mend that path by sizing (r28's
+# last repair pass left it at -0.158 ns before its reroute).
 # Writes 8_6_paths.odb (the input unchanged when no net qualifies) and
 # reports/paths_nets.rpt.
 

@@ -15,9 +15,10 @@
 #
 # A net is a detour when its guides run more than 1.5 times the rectilinear
 # minimum spanning tree of its pins' gcells plus 4 gcells. Its guides are
-# then replaced by that tree, each edge an L of gcells (the bend at the end
-# whose L crosses fewer macros), on met1 to met4 in each gcell and li1 at its
-# pins, so the detailed router routes it within one gcell of the tree. A net
+# then replaced by that tree, each edge an L of gcells (across first, then up
+# or down, unless that L crosses a macro and the other does not), on met1 to
+# met4 in each gcell and li1 at its pins, so the detailed router routes it
+# within one gcell of the tree. A net
 # whose tree would cross a macro on both bends of one edge keeps its guides:
 # around a macro a detour is the route. Nets with a nondefault rule (the
 # trunk), special nets and nets of more than 400 pins are left alone.
