@@ -192,10 +192,11 @@ wire. Run at 12 threads, ``ECO_ITERATIONS=24``:
 - Hold at ff: 57 cells, -0.041 to +0.028 ns.
 - Upsizing left 25 pins over a limit; 4 drivers at their strongest size
   buffered, 0 left before routing. 80 cells added or resized.
-- Before rerouting: setup **-0.158 ns** at ss. The worst path could not be
-  repaired: ``u_lanes/_35861_`` was sized up to ``clkbuf_16``, and the
-  ``buf_8`` placed beside it to take its 13 loads drives the same detoured
-  wire (0.534 pF, 1.28 ns of slew).
+- Before rerouting: setup **-0.158 ns** at ss, on the path from the port
+  ``chest_valid`` into ``u_front_end/chest_ready`` (the pass's own report),
+  which its sizing could not mend. On the lane path ``u_lanes/_35861_`` was
+  sized up to ``clkbuf_16``, and the ``buf_8`` placed beside it to take its
+  13 loads drives the same detoured wire (0.534 pF, 1.28 ns of slew).
 - Wires of 628 nets removed around 887 cells; 1,143 neighbour pins on nets
   over the span kept their wires (the third pass removed 1,092 nets).
 - Router passes: 1,681, 335, 199, 54, 33, 31, 31, 2, 2, 2, 2, 2, 2, 2, 6, 3,
@@ -284,3 +285,6 @@ Where the misses come from, and what is next:
   does not report that spot; it reports 85 met3 and met4 markers, each on
   one trunk net alone, judged by the trunk's double spacing rule. A stage
   that finds and frees such notches is not written yet.
+
+r29 (run record *r29: detours of the repair reroutes, mended*) goes on from
+r28's trunk round database and mends both misses.

@@ -105,6 +105,9 @@ r28  antenna, 5 rounds           det. route 24  -0.623  -2.10     -0.041   -    
 r28  last repair pass            last (max RC)  -0.657  -2.27     +0.122   -         2       850,784
 r28  trunk round                 det. route 24  -       -         -        -         0       850,784
 r28  recorded sign-off           sign-off       -0.635  -2.08     +0.047   -         1       850,784
+r29  detour stage, 94 nets       det. route 24  -0.058  -0.06     +0.122   -         0       850,784
+r29  paths stage                 det. route 24  +0.181  0         +0.122   -         0       850,784
+r29  recorded sign-off           sign-off       +0.246  0         +0.047   -         0       850,784
 ===  ==========================  =============  ======  ========  =======  ========  ======  ========
 
 The first r02 row is before any buffering: the worst path is the synchronized
@@ -209,3 +212,11 @@ ran at ``861c5bd`` in held rounds, its third pass and antenna stage at
 pass read, and its hold figure is at ff (at ss it was +0.125 ns). The
 sign-off row's hold is the least over every corner, and its DRC column the
 routing check's one marker (``runs/r28_tap_spread.rst``, *Sign-off*).
+
+r29 (``runs/r29_detour_mend.rst``) goes on from r28's trunk round database
+with the detour, paths and notch stages of ``1411040``. Its detour row is
+after the stage's trunk round (the router's count and the slack on the
+stage's own extraction), its paths row the same for that stage, and its
+sign-off row the recorded run at ``11b4138``: setup and hold are the least
+over both modes and all corners, and the DRC column counts the routing
+check's markers (DRC: 0 too).

@@ -8,62 +8,67 @@ at ss, 1.60 V, 100 C with an aging derate. The design, its arithmetic and its
 floorplan are in `doc/specification.rst`; ports and registers are in
 `doc/interface.rst`.
 
-![Layout of r28 (RTL of `334af88`, flow of `6becd22`), the database of the recorded sign-off run (picture from flow/finish.tcl)](runs/r28_layout.png)
+![Layout of r29 (RTL of `334af88`, flow of `1411040`), the database of the recorded sign-off run (picture from flow/finish.tcl)](runs/r29_layout.png)
 
 ## Status
 
-The design is **not signed off**. HEAD's RTL is commit `334af88`, which
+The design is **not signed off**: mutants and antenna are open. HEAD's RTL is commit `334af88`, which
 saturates the code-channel responses b_k on a 17-bit sum and holds the register
 file's outputs at their reset values, and STATUS and SLOTS at zero, while a
-synchronized reset is asserted. Its layout, **r28** (run record *r28: tap
-buffers spread along their rows*), reached GDS and the hand-off views with the
-flow of `6becd22`, and the recorded sign-off run on it (`signoff run
-signoff/joint_detector.toml -j 14 --record`, signoff 1.6d) ends **SIGNOFF
-FAIL**:
+synchronized reset is asserted. Its layout, **r29** (run record *r29: detours
+of the repair reroutes, mended*), reached GDS and the hand-off views, and the
+recorded sign-off run on it (`signoff run signoff/joint_detector.toml -j 11
+--record`, signoff 1.6d, at `11b4138`) ends **SIGNOFF OPEN**:
 
-- **slack fails** on one item: setup in func mode at ss, -0.635 ns, 9 of
-  36,339 endpoints (2.079 ns in all), from `u_lanes/m_two2[1]` to
-  `u_lanes/b3[2][24]`. The other 44 items pass: hold at every corner in both
-  modes, setup in scan mode, and setup at tt and ff. The path runs through one long net of lane 2's
-  broadcast that the third ECO pass's reroute laid in a detour (0.459 pF of
-  wire against 0.156 pF before it); neither the last repair pass nor a
-  reroute of that net alone shortened it, and a split by two buffers among
-  its loads, tried on a copy, gave -1.667 ns, since the new nets detour in the
-  same spot. It is listed in `signoff/pending`
-  (the row was added after the run).
-- **routing fails** on one marker, a met3 spacing between two shapes of the
-  trunk net `clktap_4_23_clk` (the taper at one of its vias and its own
-  double-width run); DRC (open) has the same spot as one m3.2 marker. The
-  router does not check a held net's own shapes, so no stage freed the net.
-  It is listed in `signoff/pending` (the row was added after the run).
-- **open** (listed): mutants (13 of 20 in control logic), electrical (41
-  pins over the 0.75 ns slew limit at ss, 25 at tt, 7 at ff, on the same
-  detoured nets of lane 2; no capacitance miss), antenna (2 nets), drc.
-- **pass**: lock, design, size, bench, structure, coverage, equivalence,
-  crossings, placement, RTL against the netlist, gate-level simulation (24
-  runs), LVS, parasitics, corners, grid, macros, power, exceptions,
-  constrained, clocks, sdc, IR drop and goals.
-- The project's own checks on the same database: clock insertion 3.198 to
-  3.833 ns and skew 0.634 ns over 16,086 sinks at ss (0.391 ns at tt), PASS;
+- **slack passes**, all 45 items: setup in func mode at ss +0.246 ns (from
+  `u_lanes/m_one2[2]` to `u_lanes/b3[2][24]`), in scan mode at ss +2.350 ns,
+  at tt and ff +3.727 ns and +4.388 ns; hold +0.062 ns at ss and +0.047 ns at
+  ff, the least over both modes.
+- **routing passes**: 0 violations, 0 opens and 0 shorts; **DRC passes**
+  (0 markers of 236 KLayout rules; the SRAM macros are black boxes and
+  density was not checked); **electrical passes**: 0 pins over the slew,
+  capacitance or fanout limits at any corner (worst slew 0.608 ns at ss).
+- **open** (listed in `signoff/pending`): mutants (13 of 20 in control logic,
+  at least 14; every survivor changes no output) and antenna (5 nets).
+- **pass** also: lock, design, size, bench, structure, coverage (99.36%
+  lines, 98.58% branches), equivalence, crossings, placement, RTL against the
+  netlist, gate-level simulation (24 runs), LVS, parasitics, corners, grid,
+  macros, power (170.3 mW), IR drop (0.28%), exceptions, constrained, clocks,
+  sdc and goals.
+- The project's own checks on the same database: clock insertion 3.194 to
+  3.831 ns and skew 0.636 ns over 16,086 sinks at ss (0.391 ns at tt), PASS;
   reset capture paths PASS in both modes at ss and ff (least setup slack
-  +2.351 ns, hold +0.666 ns); floorplan and scan check, scan shift, scan
+  +2.351 ns, hold +0.658 ns); floorplan and scan check, scan shift, scan
   capture (and its mutant failing) and the four-state reset check PASS. The
   trunk check fails: 7.7% of the trunk's 106.8 mm is on met1 and met2
-  (`runs/r28_clock_trunk.rpt`).
+  (`runs/r29_clock_trunk.rpt`).
 
-r28's route: the tap buffers spread along their rows (`91aa6df`), ECO passes
-routed held in rounds (`861c5bd`), three ECO passes, the antenna stage in five
-rounds (383 nets to 1), a last repair pass in which a neighbour's long net
-keeps its wire (`make eco-final`, `4d2fbcd`) and a trunk round that frees the
-trunk nets of the last violations (`make eco-trunk`, `6becd22`): 0 router
-violations and 0 open nets. r27 (`runs/r27_saturation_resets.rst`), the first
-layout of this RTL, was left after its clearing stage detoured lane 3.
+r29 goes on from r28's databases through its trunk round (flow of `6becd22`)
+with three stages of flow commit `1411040`:
 
-Mutants catch 13 of 20 in control logic, against at least 14, and every
-survivor changes no output. The recorded run before this one is r16's, on the
-RTL of `efdbc8a` (`runs/r16_signoff_pass.rst`). The runs between them (records
-in `runs/`, one row each in `runs/runs.rst`) had side sign-off runs only, not
-recorded. The open items are in `signoff/pending`. `LANES` is 4.
+- `make eco-detour`: the 94 routed nets that the repair passes' reroutes had
+  laid in a detour (wire over 1.5 times the tree of their pins plus 40 um,
+  and not a detour of the first route) routed again on their trees. The net
+  of r28's setup miss went from 2,419 to 727 um of wire.
+- `make eco-paths`: on the one path still short of setup (from the port
+  `chest_valid` into `u_front_end/chest_ready`, -0.058 ns), one buffer of
+  three in series removed and one long net rerouted on its tree.
+- `make eco-notch`: the router's own met3 patch on the trunk net
+  `clktap_4_23_clk`, 0.23 um below the same net's run, which r28's routing
+  check and DRC had found, filled.
+
+Every routing run of the flow now gives a net whose global-route guides
+detour its tree's guides instead (`flow/guide_detours.tcl`), so the ECO passes
+of a rebuild route with that mend; r29's ECO passes ran before it. A trial of
+r28's third ECO pass with the mend (record, *Trial*) gave 66 nets their
+trees' guides and ended at -0.014 ns at ss with no slew miss, against r28's
+-0.627 ns and 77 pins; a whole rebuild with it was not run. r28
+(`runs/r28_tap_spread.rst`) is the layout r29 builds on; its recorded sign-off
+run failed on setup at ss (-0.635 ns, the detoured net) and on the notch.
+
+The recorded run before this one is r28's. Each run has a record in `runs/`
+and a row in `runs/runs.rst`. The open items are in `signoff/pending`.
+`LANES` is 4.
 
 **RTL freeze** is declared at commit `9e5a552` ("Reset the AXI response codes").
 After it, an RTL change needs a reason from a report, a review or a failing test,
@@ -101,36 +106,36 @@ notes (*Typical-only SRAM view*) describe.
 |---|---|---|---|
 | slot cycles, 16 codes, W = 32, one pass, 4 lanes | 40,000 | 37,709 (workload), 37,710 (latency) | bench `+test=workload`, `+test=latency`, RTL of `334af88` |
 | slot cycles, two passes, W = 32 | one slot (54,000) where stated | 63,662 at K = 16 and 4 lanes; keeps the slot rate up to K = 13 at 4 lanes and K = 14 at 5 lanes | bench `+test=two_pass_rate`, RTL of `334af88` (commit `c018dc7`) |
-| bench, design, lock (sign-off) | pass | PASS: 15 runs, and the extra runs `latency`, `crossing_reset`, `port_reset`, `pair_stall` and `saturation` | r28 sign-off (`--record`, flow of `6becd22`, RTL of `334af88`) |
+| bench, design, lock (sign-off) | pass | PASS: 15 runs, and the extra runs `latency`, `crossing_reset`, `port_reset`, `pair_stall` and `saturation` | r29 sign-off (`--record`, flow of `1411040`, RTL of `334af88`) |
 | own bench, with the random-start runs (`--x-initial-edge`) | pass | 20 of 20 PASS | `make bench`, RTL of `334af88`; random start with seeds 1 to 40 for each reset passed on the RTL of `06ce093` |
-| mutants (sign-off) | 26 of 30; 14 of 20 in control logic | 28 of 30; 13 of 20 in control logic (65%), open: every survivor changes no output (*Verification notes*) | r28 sign-off (`--record`, flow of `6becd22`, RTL of `334af88`) |
-| line and branch coverage | 90% | 99.2% lines, 98.2% branches | r28 sign-off (`--record`, flow of `6becd22`, RTL of `334af88`) |
+| mutants (sign-off) | 26 of 30; 14 of 20 in control logic | 28 of 30; 13 of 20 in control logic (65%), open: every survivor changes no output (*Verification notes*) | r29 sign-off (`--record`, flow of `1411040`, RTL of `334af88`) |
+| line and branch coverage | 90% | 99.36% lines, 98.58% branches | r29 sign-off (`--record`, flow of `1411040`, RTL of `334af88`) |
 | soft-symbol error against exact MMSE | -20 dB | -26.3 dB (workload); -9.3 dB (echo), -9.6 dB (strong late echo), -14.7 dB (16 codes on separate channels), open | `model/accuracy.py`; remedies in `runs/r08_steady_state.rst` |
-| cells | ceiling 250,000 | 128,346 (123,206 logic, 16,076 flops, 311 clock gates) | synthesis in r27, which r28 took over |
-| outline | frozen at RTL freeze | die 4,666.24 x 1,564.00 um, core 4,646.00 x 1,534.08 um | floorplan and scan check (r28) |
+| cells | ceiling 250,000 | 128,346 (123,206 logic, 16,076 flops, 311 clock gates) | synthesis in r27, which r28 and r29 took over |
+| outline | frozen at RTL freeze | die 4,666.24 x 1,564.00 um, core 4,646.00 x 1,534.08 um | floorplan and scan check (r29) |
 | clock arrivals at the clock-tree stage, ss, late arrival over every sink | 0.7 ns skew, 4.0 ns insertion | r28: 3.397 to 3.864 ns over 16,086 sinks, skew 0.467 ns, worst clock-pin slew 0.235 ns; r27: 3.219 to 3.874 ns, skew 0.655 ns (estimates, placement parasitics) | r28, r27 |
 | setup / hold after the tree and hold repair, placement parasitics, ss | 0 | r28: +0.053 ns / +0.054 ns; r27: +0.054 ns / +0.064 ns | r28, r27 |
 | global route overflow | 0 | 0 edges | r28, r27 |
 | global route with met3 and met4 held to 0.15 and 0.10 (`make grt-headroom`) | 0 | 280 edges, open | r22 (hub blockage trial), not run since |
 | setup / hold on global-route parasitics, ss | 0 | r28: +0.140 ns / +0.039 ns; r27: +0.142 ns / +0.061 ns | r28, r27 |
-| reset synchronizer to the other domain's capture registers (`make reset-capture`) | 0 | r28, hand-off SPEF: func at ss setup +2.866 ns (`cfg_rst_n`, 379 endpoints) and +3.542 ns (`core_rst_n`, 33), hold at ff +0.666 and +0.965 ns; scan at ss setup +2.594 and +2.351 ns | `scripts/reset_capture.tcl` on r28's final database |
-| detailed route on met1 to met4 | clean | r28: 0 violations and 0 open nets after the trunk round (the third ECO pass left 2, the antenna stage 0, the last repair pass 2, all against two held trunk nets) | r28 stage reports (run record *r28: tap buffers spread along their rows*) |
-| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | r28: pass 2 -0.766 / +0.056 ns (132 pins over slew or capacitance), pass 3 -0.627 / +0.119 ns (77), last repair pass -0.657 / +0.122 ns (42), open | r28 ECO stage reports |
-| antennas | clean | r28: 2 nets (u_factorizer/u_rsqrt/e1[4] at ratio 678 on met1, net12920 at 3,463 against 3,410 on met3), open | r28 sign-off |
-| clock trunk on met3 and met4 at double width | all of it | r28: 92.3% on met3 and met4, 7.7% on met1 and met2 (418 segments over 5 um), open | `make clock-report` on r28 (`runs/r28_clock_trunk.rpt`) |
-| clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | r28: ss skew 0.634 ns, insertion 3.198 to 3.833 ns; tt skew 0.391 ns, insertion 1.644 to 2.035 ns; PASS | `make clock-report` on r28's hand-off SPEF |
-| setup / hold on extracted parasitics, func (estimates at ss) | 0 | r28: setup at ss -0.635 ns (9 endpoints, -2.079 ns in all), open; every other item of the slack check passes | r28 sign-off (`--record`, flow of `6becd22`) |
-| setup / hold on extracted parasitics, scan (estimates at ss) | 0 | r28: PASS at ss, tt and ff | r28 sign-off (`--record`, flow of `6becd22`) |
-| slew and capacitance, port buffers | 0.75 ns, Liberty; a buffer at each port | r28: 41 pins over the slew limit at ss (worst 2.107 ns), 25 at tt, 7 at ff, open; capacitance and port buffers PASS | r28 sign-off (`--record`, flow of `6becd22`) |
-| clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns core, 0.75 ns cfg | r28: PASS, every item of the clocks check | r28 sign-off (`--record`, flow of `6becd22`) |
-| scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 2,009 flops (16,072), 1 lockup latch | floorplan and scan check (r28) |
-| scan shift through all 8 chains, routed netlist | pass | SCAN PASS on r28's netlist | `make scan-check` (r28) |
-| scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r28 netlist: CAPTURE PASS (0 mismatches, 3,067 flops changed by the capture), mutant CAPTURE FAIL | `make scan-capture` (r28) |
+| reset synchronizer to the other domain's capture registers (`make reset-capture`) | 0 | r29, hand-off SPEF: func at ss setup +2.894 ns (`cfg_rst_n`, 379 endpoints) and +3.570 ns (`core_rst_n`, 33), hold at ff +0.658 and +0.957 ns; scan at ss setup +2.594 and +2.351 ns | `scripts/reset_capture.tcl` on r29's final database |
+| detailed route on met1 to met4 | clean | r29: 0 violations and 0 open nets after the paths stage (the detour stage left 3 against two held trunk nets, and its trunk round 0); sign-off routing check PASS | r29 stage reports (run record *r29: detours of the repair reroutes, mended*) |
+| setup / hold after the ECO's reroute, own extraction (maximum RC), ss | 0 | r29: detour stage -0.058 / +0.122 ns (0 pins over slew or capacitance), paths stage +0.181 / +0.122 ns; r28: pass 3 -0.627 / +0.119 ns (77), last repair pass -0.657 / +0.122 ns (42) | r29 and r28 stage reports |
+| antennas | clean | r29: 5 nets (u_factorizer/u_rsqrt/e1[4] at ratio 678 on met1; on met3 four nets at 446 to 666, against 400), open | r29 sign-off (`--record`, flow of `1411040`, RTL of `334af88`) |
+| clock trunk on met3 and met4 at double width | all of it | r29: 92.3% on met3 and met4, 7.7% on met1 and met2 (418 segments over 5 um), open | `make clock-report` on r29 (`runs/r29_clock_trunk.rpt`) |
+| clock skew, insertion over every sink, extracted | 0.7 ns, 4.0 ns | r29: ss skew 0.636 ns, insertion 3.194 to 3.831 ns; tt skew 0.391 ns, insertion 1.642 to 2.033 ns; PASS | `make clock-report` on r29's hand-off SPEF |
+| setup / hold on extracted parasitics, func (estimates at ss) | 0 | r29: setup +0.246 ns at ss, +3.727 ns at tt, +4.388 ns at ff; hold +0.062 ns at ss, +0.047 ns at ff; PASS | r29 sign-off (`--record`, flow of `1411040`, RTL of `334af88`) |
+| setup / hold on extracted parasitics, scan (estimates at ss) | 0 | r29: PASS at ss, tt and ff (setup +2.350 ns at ss) | r29 sign-off (`--record`, flow of `1411040`, RTL of `334af88`) |
+| slew and capacitance, port buffers | 0.75 ns, Liberty; a buffer at each port | r29: 0 pins over at any corner (worst slew 0.608 ns at ss); capacitance and port buffers PASS | r29 sign-off (`--record`, flow of `1411040`, RTL of `334af88`) |
+| clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns core, 0.75 ns cfg | r29: PASS, every item of the clocks check (clock-pin slew 138.7 ps at tt) | r29 sign-off (`--record`, flow of `1411040`, RTL of `334af88`) |
+| scan chains | 8, balanced to one flop, lockup latch at the tree change | 8 chains of 2,009 flops (16,072), 1 lockup latch | floorplan and scan check (r29) |
+| scan shift through all 8 chains, routed netlist | pass | SCAN PASS on r29's netlist | `make scan-check` (r29) |
+| scan capture, routed netlist, and a netlist with one gate enable tied low | pass, and fail | r29 netlist: CAPTURE PASS (0 mismatches, 3,067 flops changed by the capture), mutant CAPTURE FAIL | `make scan-capture` (r29) |
 | four-state reset check | no unknown control output | PASS | `make reset-xcheck`, RTL of `334af88` |
-| macros, sdc, exceptions, corners, parasitics, crossings, structure, placement, grid, gate-level simulation, equivalence, RTL against the final netlist | pass | PASS, gate-level simulation 24 of 24 runs | r28 sign-off (`--record`, flow of `6becd22`) |
-| DRC, LVS | clean | LVS PASS; DRC 1 m3.2 marker inside the trunk net `clktap_4_23_clk` (the routing check's one marker too), open; density not checked | r28 sign-off (`--record`, flow of `6becd22`, RTL of `334af88`) |
-| power, IR drop (estimates) | 8 mW a macro; 3% | 170.4 mW (workload, tt); IR drop 0.27% on VPWR, 0.28% on VGND | r28 sign-off (`--record`, flow of `6becd22`, RTL of `334af88`) |
-| full sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; failed routing (1 marker) and slack (setup at ss in func, -0.635 ns), both listed in `signoff/pending` after the run; open mutants, antenna, drc, electrical | r28 sign-off (`--record`, flow of `6becd22`, RTL of `334af88`) |
+| macros, sdc, exceptions, corners, parasitics, crossings, structure, placement, grid, gate-level simulation, equivalence, RTL against the final netlist | pass | PASS, gate-level simulation 24 of 24 runs | r29 sign-off (`--record`, flow of `1411040`, RTL of `334af88`) |
+| DRC, LVS | clean | LVS PASS; DRC PASS (0 markers; density not checked) | r29 sign-off (`--record`, flow of `1411040`, RTL of `334af88`) |
+| power, IR drop (estimates) | 8 mW a macro; 3% | 170.3 mW (workload, tt); IR drop 0.27% on VPWR, 0.28% on VGND | r29 sign-off (`--record`, flow of `1411040`, RTL of `334af88`) |
+| full sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; open mutants and antenna | r29 sign-off (`--record`, flow of `1411040`, RTL of `334af88`) |
 
 The `workload` and `schedule` runs hold every throughput slot to the 37,710
 cycles recorded for this RTL, so a slower schedule fails in runs that count at a
@@ -201,14 +206,17 @@ clone.
 | target | what it does |
 |---|---|
 | `make signoff` | the level from a clean checkout to GDS and the hand-off views, then `signoff run` into `build/signoff-full` and the project's own checks (clock reports, reset capture paths, floorplan and scan check, scan shift, scan capture, four-state reset check); each runs even when one before it fails |
-| `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco3 eco-clear eco-antenna eco-final eco-trunk finish gds`; `ECO_PASSES=1` or `2` leaves out the later ECO passes |
-| `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, the routed database written as soon as the router returns; then every net checked for opens from the database's geometry (`flow/net_opens.tcl`): trunk runs that the router wrote as zero-length paths are written again, a net still open is routed again, and the stage fails if one stays open; then extraction and its report. The repair leaves the weakest buffers out and sizes up, for up to four rounds, the driver of every pin that it leaves over the slew or capacitance limit (`flow/eco_upsize.tcl`). Every detailed routing run holds the routed clock trunk (`flow/trunk_hold.tcl`), after freeing trunk nets that short or crowd each other or the supply. The routing runs in rounds, one process a round: a round that stops at a pin without an access point ends, and the next (`flow/route_resume.tcl`) frees the trunk nets within 20 um of that pin's cell and routes again held, up to four rounds |
+| `make flow` | synthesis to GDS: `synth floorplan scan pdn place stitch place-repair cts hold grt route route-extract eco eco2 eco3 eco-clear eco-antenna eco-final eco-trunk eco-detour eco-paths eco-notch finish gds`; `ECO_PASSES=1` or `2` leaves out the later ECO passes |
+| `make eco` | on the routed database and its maximum-RC extraction: a buffer at every port, slew, capacitance, setup and hold repair, incremental detailed routing of what changed and of what is left in violation, the routed database written as soon as the router returns; then every net checked for opens from the database's geometry (`flow/net_opens.tcl`): trunk runs that the router wrote as zero-length paths are written again, a net still open is routed again, and the stage fails if one stays open; then extraction and its report. The repair leaves the weakest buffers out and sizes up, for up to four rounds, the driver of every pin that it leaves over the slew or capacitance limit (`flow/eco_upsize.tcl`). Every detailed routing run holds the routed clock trunk (`flow/trunk_hold.tcl`), after freeing trunk nets that short or crowd each other or the supply. The routing runs in rounds, one process a round: a round that stops at a pin without an access point ends, and the next (`flow/route_resume.tcl`) frees the trunk nets within 20 um of that pin's cell and routes again held, up to four rounds. Before every routing run, a net to be routed whose global-route guides run over 1.5 times its pins' tree plus 4 gcells gets the tree's guides instead, unless the tree would cross a macro on both bends of an edge (`flow/guide_detours.tcl`); this holds in every stage that routes after it |
 | `make eco2` | the same repair again on the first pass's own extraction (`8_2_eco2.odb`), after freeing the trunk nets that the first pass's last router violations name |
 | `make eco3` | the same repair a third time, on the second pass's own extraction (`8_2_eco3.odb`); its repair and reroute are small, so few nets come out of it detoured |
 | `make eco-clear` | on the last ECO pass's routed database (`ECO_PASSES`, three by default): every marker of its router's violation report that names no trunk net, grown by 3 um, becomes a keep-out box (a marker with a trunk net is left to the antenna stage, which frees that net); the cells in the boxes, except the clock tree's buffers and gates, are legalised out of them with every other cell locked; their nets, their neighbours' nets and the nets that the markers name are routed again with the rest of the trunk held (`flow/eco_clear.tcl`). A held run that stops at a pin without an access point ends its round; the next round frees the trunk nets within 20 um of that pin's cell and routes again held (up to four rounds). With no marker the database goes on unchanged. In r27 it left 6 violations but detoured lane 3's nets (setup -6.874 ns at ss); the repair pass `make eco-final` follows the antenna stage |
 | `make eco-antenna` | antenna repair on the clearing stage's routed database: up to five rounds of diodes and incremental detailed routing with the trunk held, each round a process of its own that first frees the trunk nets of the last run's violations and of trunk conflicts, the database written after each (`8_3_antenna.odb`). A round that stops at a pin without an access point is started again from its database before routing, with the trunk nets within 20 um of that pin's cell freed, up to three times |
 | `make eco-final` | a last repair pass as `make eco` does it, on the antenna stage's database and its own extraction (`8_4_final.odb`), where a neighbour's net whose pins span more than 50 um keeps its wire (`ECO_NEIGHBOUR_SPAN`), so that the pass reroutes few long nets; `ECO_FINAL=0` leaves it out, and finish then reads the antenna stage's database and `make eco-trunk` is left out too |
-| `make eco-trunk` | the held trunk nets that the repair pass's last router violations name lose their wires and are routed again with the rest of the trunk held, in rounds as in the ECO passes (`flow/trunk_round.tcl`, `8_5_trunk.odb`); with none named the database goes on unchanged; finish reads its database |
+| `make eco-trunk` | the held trunk nets that the repair pass's last router violations name lose their wires and are routed again with the rest of the trunk held, in rounds as in the ECO passes (`flow/trunk_round.tcl`, `8_5_trunk.odb`); with none named the database goes on unchanged |
+| `make eco-detour` | routed nets whose wire runs over 1.5 times their pins' tree plus 40 um, less those that the first route (`8_route.odb`) already had, lose their wires and are routed on their trees' guides with the trunk held, in rounds; then a trunk round for the held trunk nets in the router's last violations; then extraction and its report (`flow/eco_detour.tcl`, `8_6_detour.odb`, `reports/detour_nets.rpt`) |
+| `make eco-paths` | on the detour stage's database and extraction: a buffer on a path that misses setup at ss between two nets of no port with under 400 um of wire together is removed, and the nets of the paths within `PATHS_MARGIN` (0.05 ns) of setup whose wire runs over 1.2 times their tree plus 50 um are routed on their trees, with the trunk nets of the detour stage's last held violations freed and the rest held; then extraction and its report (`flow/eco_paths.tcl`, `8_6_paths.odb`) |
+| `make eco-notch` | gaps under the layer spacing between two shapes of one trunk net (wires, via enclosures and the router's patches) that its other shapes do not cover are filled with the net's own metal; fails if one is left (`flow/trunk_notches.tcl`, `8_7_notch.odb`, `reports/notch.rpt`); finish reads its database |
 | `make handoff` | GDS, abstract LEF with met1 to met4 blocked, Liberty (derated) and SPEF at ss, tt and ff (one session a corner), netlists with and without supply pins, and the SDC of each mode in `build/handoff` |
 | `make clock-report` | insertion delay and skew over every sink at ss and tt, and the trunk's wiring by layer and width |
 | `make reset-capture` | slack of every path from the two reset synchronizers (the reset pins in scan mode) into the other domain's capture registers, func and scan at ss and ff on the hand-off SPEF; fails on a negative slack or when no path reaches the shadows, the sequencer or the AXI read register |
@@ -217,6 +225,8 @@ clone.
 | `make reset-xcheck` | four-state Icarus simulation: no control output unknown after each reset |
 | `make grt-headroom` | global route of the database after hold repair with met3 and met4 adjusted by 0.15 and 0.10; fails on overflow. It judges a placement before detailed routing, since a global route at full capacity can be clean where the detailed route detours |
 | `scripts/trunk_hold_probe.tcl` | holds and releases the trunk of a routed database without the router and checks that wires and guides come back unchanged, that each guard fails on a bad input, and that the report readers find trunk nets named in violations and named alone in them (`TRUNK_PROBE_DB`, `TRUNK_PROBE_DRC`) |
+| `scripts/guide_detour_probe.tcl` | by hand on a routed build: removes one net's wire and runs the guide-detour mend on the guides that the database holds for it; `PROBE_EXPECT` says whether it must be mended (r28 cases in the script), and a wrong expectation gives PROBE FAIL |
+| `runs/r28_split_trial.tcl` | r28's trial split of the detoured lane-2 net on a copy of the trunk round's database; outside the flow and CI, for r28's databases at commit `6becd22`, and not needed since the detour stage |
 | `scripts/trunk_guide_flags.tcl` | copies the first route's trunk guide flags onto a database whose trunk guides lost them; outside the flow, for r24's ECO database at commit `f0e4a4d` |
 | `scripts/congestion_summary.py REPORT` | where a global route's overflow lies: by 500 x 250 um tile, on edges without capacity (over macros), and by unit of the nets on congested edges; for the congestion reports of `make grt-headroom` and `make grt` |
 | `make bench`, `make cases` | own quick bench runner; vectors from the model |
@@ -231,6 +241,11 @@ later passes the settings in its record; r28 used `ROUTE_THREADS=8
 ROUTE_ITERATIONS=1 ECO_ITERATIONS=24` up to its first ECO pass and
 `ROUTE_THREADS=12 ECO_ITERATIONS=24` from its second, each stage after the
 first kept with `-o` for the stages before it, at the commits that its record
-names. A rebuild from HEAD reruns those stages, since their inputs have changed
-since (`flow/eco.tcl` gained the span setting, which is unset in the ECO passes,
-and `flow/finish.tcl` its input setting).
+names. r29 went on from r28's trunk round database at `1411040`
+with `ROUTE_THREADS=12 ECO_ITERATIONS=24` and the stages up to `eco-trunk`
+kept with `-o` (its detour stage ran at `f7312e8`, whose detour stage files
+are those of `1411040`). A rebuild from HEAD reruns the stages up to the trunk
+round, since their inputs have changed since (`flow/eco.tcl` gained the span
+setting, which is unset in the ECO passes, `flow/route_retry.tcl` the guide
+mend, and `flow/finish.tcl` its input), so its ECO passes route with the mend
+and its result differs from r29's.
